@@ -5,6 +5,7 @@ EQUIV := eqcheck
 
 THREADS ?= 8
 PNR_TCL = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 comma := ,
 empty :=
