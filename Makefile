@@ -20,7 +20,17 @@ MACRO_DIR := $(BUILD_DIR)/macros
 MACRO_LEFS := $(MACROS:%=$(MACRO_DIR)/%.lef)
 MACRO_LIBS := $(foreach corner,$(CORNERS),$(MACROS:%=$(MACRO_DIR)/%_$(corner).lib))
 
-export DESIGN_NAME SDC_FILE SHIFT_SDC_FILE FLOW_SETTINGS MACRO_LEFS MACRO_LIBS
+CELL_LEF := $(BUILD_DIR)/cells/sky130_fd_sc_hd.lef
+
+export DESIGN_NAME SDC_FILE SHIFT_SDC_FILE FLOW_SETTINGS MACRO_LEFS MACRO_LIBS CELL_LEF
+
+# The kit's cell view gives the antenna diode its diffusion as gate area too, so the router would
+# count every diode as a gate and pass nets over the ratio. The run-time copy leaves that out.
+$(CELL_LEF): $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } \
+	  !(diode && /ANTENNAGATEAREA/)' $< > $@
+	@! awk '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/' $@ | grep -q ANTENNAGATEAREA
 
 # the kit gives no antenna area for the memories' inputs, so the router could not protect them
 $(MACRO_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
@@ -36,7 +46,7 @@ endef
 $(foreach macro,$(MACROS),$(foreach corner,$(CORNERS),$(eval $(call macro_lib,$(macro),$(corner)))))
 
 # layout stages, each rerun when the content of its inputs changes
-FLOW_INPUTS := $(FLOW_SETTINGS) flow/load.tcl flow/report.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
+FLOW_INPUTS := $(FLOW_SETTINGS) $(PNR_HOOKS) $(CELL_LEF) flow/load.tcl flow/report.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
 STAGES := floorplan pdn scan_swap global_place scan_stitch place cts repair route eco
 
 floorplan_INPUT := $(NETLIST)
@@ -68,6 +78,44 @@ $(BUILD_DIR)/$(1)/$(DESIGN_NAME).def: $(BUILD_DIR)/$(1)/$(DESIGN_NAME).odb ;
 $(1): $(BUILD_DIR)/$(1)/$(DESIGN_NAME).def
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+
+# antenna rounds on the routed layout
+# The router's own antenna check passes nets that the full check fails, so OpenROAD's check
+# lists the gate pins, and the router adds diodes beside them and routes again.
+ANTENNA_CHECK = timeout 1800 openroad -no_splash -exit -threads $(THREADS)
+ANTENNA_DIR := $(BUILD_DIR)/antenna
+ANTENNA_ROUNDS := $(shell sed -n 's/^set antenna_rounds //p' $(FLOW_SETTINGS))
+
+$(ANTENNA_DIR)/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN_NAME).odb flow/antenna.tcl flow/antenna_check.tcl $(FLOW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(BUILD_DIR)/eco/$(DESIGN_NAME).odb flow/antenna.tcl flow/antenna_check.tcl $(FLOW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ANTENNA_DIR)/$(DESIGN_NAME).odb: $(ANTENNA_DIR)/inputs.sha256
+	@test -n "$(ANTENNA_ROUNDS)" || { echo "no antenna_rounds in $(FLOW_SETTINGS)"; exit 1; }
+	rm -rf $(ANTENNA_DIR)/round_*
+	mkdir -p $(ANTENNA_DIR)/round_0
+	cp $(BUILD_DIR)/eco/$(DESIGN_NAME).{odb,def,v} $(BUILD_DIR)/eco/*.spef $(ANTENNA_DIR)/round_0/
+	@round=0; while :; do \
+	  last=$(ANTENNA_DIR)/round_$$round; \
+	  DEF_FILE=$$last/$(DESIGN_NAME).def ANTENNA_REPORT=$$last/antenna.rpt ANTENNA_PINS=$$last/antenna_pins.tsv \
+	    $(ANTENNA_CHECK) flow/antenna_check.tcl > $$last/antenna_check.log 2>&1 \
+	    || { tail -5 $$last/antenna_check.log; exit 1; }; \
+	  grep '^antenna check:' $$last/antenna_check.log; \
+	  if [ ! -s $$last/antenna_pins.tsv ] || [ $$round -ge $(ANTENNA_ROUNDS) ]; then break; fi; \
+	  round=$$((round + 1)); mkdir -p $(ANTENNA_DIR)/round_$$round; \
+	  STAGE_INPUT=$$last/$(DESIGN_NAME).odb RESULTS_DIR=$(ANTENNA_DIR)/round_$$round ANTENNA_PINS=$$last/antenna_pins.tsv \
+	    $(PNR_TCL) flow/antenna.tcl > $(ANTENNA_DIR)/round_$$round/antenna.log 2>&1 \
+	    || { tail -20 $(ANTENNA_DIR)/round_$$round/antenna.log; exit 1; }; \
+	  grep '^antenna repair:' $(ANTENNA_DIR)/round_$$round/antenna.log; \
+	done; \
+	cp $$last/$(DESIGN_NAME).{def,v} $$last/*.spef $$last/antenna.rpt $$last/antenna_pins.tsv $(ANTENNA_DIR)/; \
+	cp $$last/$(DESIGN_NAME).odb $@
+
+$(ANTENNA_DIR)/$(DESIGN_NAME).def: $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
+
+.PHONY: antenna
+antenna: $(ANTENNA_DIR)/$(DESIGN_NAME).def
 
 # the placed netlist, for the scan simulation
 $(BUILD_DIR)/place/$(DESIGN_NAME).v: $(BUILD_DIR)/place/$(DESIGN_NAME).odb ;
@@ -202,10 +250,10 @@ STREAM_LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/s
 STREAM_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
 STREAM_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-$(BUILD_DIR)/final/$(DESIGN_NAME).def: $(BUILD_DIR)/eco/$(DESIGN_NAME).def
+$(BUILD_DIR)/final/$(DESIGN_NAME).def: $(ANTENNA_DIR)/$(DESIGN_NAME).def
 	@mkdir -p $(@D)
 	cp $< $@
-	cp $(BUILD_DIR)/eco/$(DESIGN_NAME).v $(@D)/$(DESIGN_NAME).v
+	cp $(ANTENNA_DIR)/$(DESIGN_NAME).v $(@D)/$(DESIGN_NAME).v
 
 $(BUILD_DIR)/final/$(DESIGN_NAME).gds: $(BUILD_DIR)/final/$(DESIGN_NAME).def flow/stream.py $(MACRO_LEFS)
 	klayout -b -r flow/stream.py -rd design=$(DESIGN_NAME) -rd def_file=$< -rd gds_file=$@ \
@@ -218,6 +266,58 @@ final: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 $(BUILD_DIR)/final/$(DESIGN_NAME).png: $(BUILD_DIR)/final/$(DESIGN_NAME).def flow/picture.tcl $(MACRO_LEFS)
 	DEF_FILE=$< IMAGE_FILE=$@ $(LAYOUT_VIEWER) flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
+# hand-off views for the top level, from the antenna stage's database and the final layout
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SPEFS := $(CORNERS:%=$(ANTENNA_DIR)/%.spef)
+HANDOFF_INPUTS := $(ANTENNA_DIR)/$(DESIGN_NAME).odb $(HANDOFF_SPEFS) flow/handoff.tcl flow/handoff_model.tcl \
+  $(FLOW_INPUTS) $(SHIFT_SDC_FILE)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef _func.sdc _shift.sdc \
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))
+
+$(HANDOFF_SPEFS): $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
+$(BUILD_DIR)/final/$(DESIGN_NAME).v: $(BUILD_DIR)/final/$(DESIGN_NAME).def ;
+
+$(HANDOFF_DIR)/work/inputs.sha256: $(HANDOFF_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# abstract, and the constraints of both modes as timed on the built trees
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/work/inputs.sha256
+	STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(HANDOFF_DIR) $(PNR_TCL) flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/handoff.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).lef ;
+
+# one timing model a corner, each in a session of its own, from constraints without driving cells
+$(HANDOFF_DIR)/work/func_model.sdc: $(HANDOFF_DIR)/work/inputs.sha256
+	sed '/^ *set_driving_cell/d' $(SDC_FILE) > $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/work/func_model.sdc
+	MODEL_CORNER=$* SDC_FILE=$< STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(HANDOFF_DIR) \
+	  $(PNR_TCL) flow/handoff_model.tcl > $(HANDOFF_DIR)/work/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/work/model_$*.log; exit 1; }
+
+# layout, netlist and parasitics as built
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final/$(DESIGN_NAME).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+define handoff_spef
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).spef: $(ANTENNA_DIR)/$(firstword $(subst _, ,$(1))).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
 # landing checks, and the whole sign-off from the RTL to GDS
 .PHONY: ci signoff
 ci:
@@ -227,7 +327,7 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	signoff run signoff/swa.toml -j $(THREADS) || true
 	$(MAKE) xcheck
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v
-	$(MAKE) clock-report REPORT_DB=$(BUILD_DIR)/eco/$(DESIGN_NAME).odb
-	$(MAKE) hold-report REPORT_DB=$(BUILD_DIR)/eco/$(DESIGN_NAME).odb HOLD_BUFFERS="$(wildcard $(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv)"
+	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb CLOCK_PARASITICS='$(ANTENNA_DIR)/{tag}.spef'
+	$(MAKE) hold-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv"
 	$(MAKE) check-floorplan
 	grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN_NAME)/report.txt

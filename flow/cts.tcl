@@ -1,9 +1,9 @@
 source [file dirname [info script]]/load.tcl
 add_mode shift $::env(SHIFT_SDC_FILE)
 
-# the sample clock's mux beside its port, so that the tree builder buffers the trunk from the edge
+# each clock mux beside its port, so that the tree builder buffers the trunk from the edge
 set core [$block getCoreArea]
-foreach {port mux} {clk_smp u_clk_mux_smp.u_mux} {
+foreach {port mux} $clock_muxes {
   set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set inst [$block findInst $mux]
   set width [[$inst getMaster] getWidth]
@@ -12,62 +12,208 @@ foreach {port mux} {clk_smp u_clk_mux_smp.u_mux} {
   set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - $height)}]
   $inst setLocation $x $y
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
-# clock trees
-# With both modes loaded the tree builder also sees scan_clk, whose branches end at the three clock
-# muxes. It delays the branches of the shorter trees, so that in shift the crossings between trees
-# become hold paths without a skew of a whole tree. Copies of the pipeline clock gate may stand
-# nearer their registers, which takes about 0.1 ns off the sample clock's insertion.
-clock_tree_synthesis -max_skew $tree_max_skew -sink_clustering_size $tree_cluster_size -clone_clock_gates
-report_cts
-
-# The channelizer's output budget leaves 2.7 ns of insertion at the slow corner for the registers
-# that drive its ports, against about 3.4 ns for the tree. They get one leaf buffer of their own,
-# driven from a few levels nearer the root, so that all of them share one early arrival, and the
-# strongest scan flop for the shortest clock to output. Later repairs leave both as they are.
-estimate_parasitics -placement
-set port_pins {}
-set sources {}
-foreach cell [get_fanin -to [get_ports $early_ports] -flat -startpoints_only -only_cells] {
-  set register [$block findInst [get_full_name $cell]]
-  $register swapMaster [[ord::get_db] findMaster $port_register_cell]
-  set clock_pin [$register findITerm CLK]
-  lappend port_pins $clock_pin
-  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-  for {set level 0} {$level < $port_source_levels} {incr level} {
-    set above [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$above eq "NULL" || ![string match clkbuf_* [[$above getInst] getName]]} {
-      break
-    }
-    set driver [$above getInst]
+# channelizer output registers beside their port buffers, with the strong buffers that the output
+# budget needs; the registers' clock lead is bounded by the port skew limit
+set output_registers [lmap cell [get_fanin -to [get_ports $output_ports] -flat -startpoints_only -only_cells] {
+  $block findInst [get_full_name $cell]
+}]
+set between {}
+set links 0
+foreach port [get_ports $output_ports] {
+  set buffer [[[[$block findBTerm [get_name $port]] getNet] getFirstOutput] getInst]
+  set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  while {$driver ni $output_registers && [[$driver getMaster] getName] in $output_path_buffers} {
+    lappend between [$driver getName]
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
   }
-  dict incr sources [[[$driver findITerm A] getNet] getName]
+  if {$driver ni $output_registers} {
+    utl::error FLW 40 "[get_name $port] is not driven by a register through buffers"
+  }
 }
-set source [lindex [lsort -stride 2 -index 1 -integer -decreasing $sources] 0]
-set x 0
-set y 0
-foreach clock_pin $port_pins {
-  lassign [[$clock_pin getInst] getLocation] pin_x pin_y
-  incr x $pin_x
-  incr y $pin_y
+if {[llength $between] > 0} {
+  remove_buffers {*}$between
 }
-set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_cell] clkbuf_port]
-$leaf setLocation [expr {$x / [llength $port_pins]}] [expr {$y / [llength $port_pins]}]
-$leaf setPlacementStatus PLACED
-set leaf_net [odb::dbNet_create $block clknet_port]
-$leaf_net setSigType CLOCK
-[$leaf findITerm A] connect [$block findNet $source]
-[$leaf findITerm X] connect $leaf_net
-foreach clock_pin $port_pins {
-  $clock_pin disconnect
-  $clock_pin connect $leaf_net
+foreach port [get_ports $output_ports] {
+  set buffer [[[[$block findBTerm [get_name $port]] getNet] getFirstOutput] getInst]
+  $buffer swapMaster [[ord::get_db] findMaster $output_buffer_cell]
+  set_dont_touch [$buffer getName]
+  set register [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$buffer getLocation] x y
+  $register setLocation [expr {$x - [[$register getMaster] getWidth]}] $y
+
+  # the scan link and any other load move behind a small buffer of their own
+  set output_net [[$register findITerm Q] getNet]
+  set others [lmap iterm [$output_net getITerms] {
+    expr {[$iterm getInst] in [list $register $buffer] ? [continue] : $iterm}
+  }]
+  if {[llength $others] > 0} {
+    set link [odb::dbInst_create $block [[ord::get_db] findMaster $output_link_cell] output_link_[incr links]]
+    $link setLocation $x $y
+    $link setPlacementStatus PLACED
+    set link_net [odb::dbNet_create $block output_link_$links]
+    [$link findITerm A] connect $output_net
+    [$link findITerm X] connect $link_net
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $link_net
+    }
+  }
 }
-set_dont_touch [concat [list clkbuf_port] [lmap clock_pin $port_pins {[$clock_pin getInst] getName}]]
-puts "[llength $port_pins] port registers on their own leaf from $source"
 global_connect
 detailed_placement
+
+# memory write clocks and channelizer output registers
+# The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from
+# the spine, and the schedule memory's register port at the north end. In the main tree these nine
+# pins would set the latency, and every register would be padded to them. The channelizer output
+# registers need their clock about a third of a nanosecond before the registers' mean, within the
+# port skew limit, to meet the output budget at the slow corner. Both groups are taken out here and
+# get branches of their own once the main tree stands.
+set write_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend write_clock_pins [$inst findITerm $memory_write_clock]
+  }
+}
+set output_clock_pins [lmap register $output_registers {$register findITerm CLK}]
+foreach pin [concat $write_clock_pins $output_clock_pins] {
+  $pin disconnect
+}
+
+# main trees
+# With both modes loaded the tree builder also sees scan_clk, whose branches end at the three clock
+# muxes. It delays the branches of the shorter trees, so that in shift the crossings between trees
+# become hold paths without a skew of a whole tree. The pipeline clock gate is not copied, because
+# the sign-off's comparison with the RTL finds no partner for a copy.
+build_clock_trees $tree_max_skew $tree_cluster_size
+report_cts
+
+# mean rising arrival at the slow corner, midway between early and late
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    lassign [dict get [clock_arrivals $pin ss] clk_smp] early late
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# a branch root at the given place, fed from a net of the tree and driving the given pins
+proc add_branch {name net pins x y} {
+  set block [ord::get_db_block]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_root_cell] clkbuf_$name]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block clknet_$name]
+  $branch_net setSigType CLOCK
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $branch_net
+  foreach pin $pins {
+    $pin connect $branch_net
+  }
+  return $root
+}
+
+# stages ahead of a branch root until its sinks' mean arrival is nearest the target, then stage
+# cells of other strengths, one stage at a time, to come nearer than a stage's delay allows
+proc delay_branch {name root sinks target} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrival [mean_arrival $sinks]
+  set step $::delay_stage_ns
+  set stages {}
+  while {$target - $arrival > $step / 2.0 && [llength $stages] < $::delay_stages_max} {
+    set index [expr {[llength $stages] + 1}]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_stage_cell] clkbuf_${name}_delay_$index]
+    $stage setLocation {*}[$root getLocation]
+    $stage setPlacementStatus PLACED
+    set stage_net [odb::dbNet_create $block clknet_${name}_delay_$index]
+    $stage_net setSigType CLOCK
+    set root_input [$root findITerm A]
+    set source_net [$root_input getNet]
+    $root_input disconnect
+    [$stage findITerm A] connect $source_net
+    [$stage findITerm X] connect $stage_net
+    $root_input connect $stage_net
+    lappend stages $stage
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_arrival $sinks]
+    set step [expr {$arrival - $previous}]
+  }
+  foreach stage $stages {
+    if {abs($arrival - $target) <= $::delay_trim_ns} {
+      break
+    }
+    set best [list [expr {abs($arrival - $target)}] [[$stage getMaster] getName]]
+    foreach cell $::delay_trim_cells {
+      $stage swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $sinks] - $target)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $cell]
+      }
+    }
+    $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $sinks]
+  }
+  detailed_placement
+  puts [format "%s: %.3f ns mean arrival at ss after %d delay stages, target %.3f ns" $name $arrival \
+    [llength $stages] $target]
+}
+
+# timing pins of the given database pins, found among the clocked sinks
+proc pin_key {inst pin_name} {
+  return "[$inst getId]/$pin_name"
+}
+proc branch_sinks {iterms} {
+  set keys [lmap iterm $iterms {pin_key [$iterm getInst] [[$iterm getMTerm] getName]}]
+  lmap pin [all_registers -clock clk_smp -clock_pins] {
+    expr {[pin_key [sta::sta_to_db_inst [$pin instance]] [get_name $pin]] in $keys ? $pin : [continue]}
+  }
+}
+
+# the registers' mean, the reference of both branches
+estimate_parasitics -placement
+set branch_keys [lmap iterm [concat $write_clock_pins $output_clock_pins] {
+  pin_key [$iterm getInst] [[$iterm getMTerm] getName]
+}]
+set register_sinks [lmap pin [all_registers -clock clk_smp -clock_pins] {
+  expr {[pin_key [sta::sta_to_db_inst [$pin instance]] [get_name $pin]] in $branch_keys ? [continue] : $pin}
+}]
+set register_mean [mean_arrival $register_sinks]
+puts [format "registers of the main tree: %.3f ns mean arrival at ss" $register_mean]
+
+# write clock tree, from the end of the sample clock's trunk
+set trunk_net [[[$block findInst $pipeline_gate] findITerm CLK] getNet]
+set write_root [add_branch write_clock $trunk_net $write_clock_pins {*}[[[$trunk_net getFirstOutput] getInst] getLocation]]
+global_connect
+detailed_placement
+build_clock_tree_below clknet_write_clock $tree_max_skew
+delay_branch write_clock $write_root [branch_sinks $write_clock_pins] $register_mean
+
+# one leaf for the output registers, fed from the trunk's start beside them at the east edge
+set x 0
+set y 0
+foreach register $output_registers {
+  lassign [$register getLocation] register_x register_y
+  incr x $register_x
+  incr y $register_y
+}
+set mux_net [[[$block findInst $sample_clock_mux] findITerm X] getNet]
+set output_root [add_branch output_registers $mux_net $output_clock_pins \
+  [expr {$x / [llength $output_registers]}] [expr {$y / [llength $output_registers]}]]
+global_connect
+detailed_placement
+delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
+  [expr {$register_mean - $output_clock_lead_ns}]
+set_dont_touch [$output_root getName]
 
 # every register behind a tree cell
 set untreed 0
@@ -85,7 +231,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) func
 read_constraints $::env(SHIFT_SDC_FILE) shift
 estimate_parasitics -placement
-report_trees {ss tt ff shift_ss shift_tt shift_ff} $early_ports
+report_trees {ss tt ff shift_ss shift_tt shift_ff} $output_ports
 report_clock_slack ss ff
 set_mode shift
 report_clock_slack shift_ss shift_ff

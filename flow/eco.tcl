@@ -12,26 +12,25 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load violations" $setup $hold $limits]
 
 # repair rounds on extracted wires, each routed again
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0} {
-  remove_fillers
-  set before [instance_names]
-  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
-  filler_placement $fill_cells
-  global_connect
-  read_extracted $results
-  record_hold_buffers $results/hold_buffers.tsv {func shift} $before
-}
+# They run even without a miss above, because that count leaves out the scan enable's constant nets.
+remove_fillers
+set before [instance_names]
+repair_routed $eco_setup_margin $eco_hold_margin \
+  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $min_routing_layer $max_routing_layer
+
+filler_placement $fill_cells
+global_connect
+read_extracted $results
+record_hold_buffers $results/hold_buffers.tsv {func shift} $before
 
 # checks of the final layout
-detailed_route -check_only -output_drc $results/route_drc.rpt
+check_routes $results/route_drc.rpt
 set antennas [check_antennas -report_file $results/antenna.rpt]
 puts "antenna violations: $antennas"
 check_placement -verbose
 check_supplies
 
-report_trees {ss tt ff shift_ss shift_tt shift_ff} $early_ports
+report_trees {ss tt ff shift_ss shift_tt shift_ff} $output_ports
 foreach {setup_scene hold_scene} {ss ff tt ss ff tt} {
   report_clock_slack $setup_scene $hold_scene
 }

@@ -308,17 +308,28 @@ foreach {x1 x2} [list $column_x1 $sched_x1 $sched_x2 $column_x2] {
   set x1 [expr {round($x1 * $dbu)}]
   set x2 [expr {round($x2 * $dbu)}]
   set y1 [expr {round(($sched_y1 - $macro_halo) * $dbu)}]
+  set row_boxes {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1} {
+      lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbRow_destroy $row
       incr removed
     }
   }
+
+  # only the taps of removed rows go; the full rows above the memories keep theirs
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] && [$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1} {
-      odb::dbInst_destroy $inst
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach row_box $row_boxes {
+      lassign $row_box row_x1 row_y1 row_x2 row_y2
+      if {[$box xMin] >= $row_x1 && [$box xMax] <= $row_x2 && [$box yMin] >= $row_y1 && [$box yMax] <= $row_y2} {
+        odb::dbInst_destroy $inst
+        break
+      }
     }
   }
 }

@@ -5,7 +5,7 @@ check_supplies
 # global placement
 # the soft blockages keep the channels between the memories free, so the placer's own room for
 # routes stays mild, and a denser target keeps the spine's logic short.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(FLOW_SETTINGS)
+source $::env(PNR_HOOKS)
 source $flow_dir/report.tcl
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
@@ -8,7 +9,7 @@ file mkdir $results
 # libraries
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
@@ -37,13 +38,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# conb_1 beside some cells breaks the npc.2 rule, so every legalization keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# padding for the npc.2 rule in every legalization
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # timing, with the routing layers once there are tracks
 if {[llength [$block getTrackGrids]] > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 }
 # estimates from the kit's extraction rules for the slow corner, which sign-off extracts with
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+use_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 read_constraints $::env(SDC_FILE) func

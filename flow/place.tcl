@@ -1,18 +1,21 @@
 source [file dirname [info script]]/load.tcl
 
+# a buffer next to every switching port, so that the pins see one known cell
+# The scan inputs are constant in functional mode, which would leave them without one.
+unset_case_analysis [get_ports scan_in*]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_in*]
+
 # slew, load and fanout repair
 # scan_en is constant in functional mode, which would keep it from its buffer tree, so it is freed
 # for the repair.
-# a buffer next to every switching port, so that the pins see one known cell
-buffer_ports -inputs -outputs
-
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# conb_1 beside some cells breaks a poly rule, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# legal places, with the padding for npc.2
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement -verbose

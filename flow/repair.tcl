@@ -12,7 +12,7 @@ report_clock_slack ss ff
 # Setup repair takes out buffers, which can leave long scan links, and the scan ports are constant
 # in this mode, so the slew repair follows it and takes in the ports under case analysis.
 repair_timing -setup -setup_margin $setup_margin
-repair_design -case_ports
+repair_design_with_constant_ports
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 record_hold_buffers $results/hold_buffers.tsv func $before
@@ -21,18 +21,18 @@ record_hold_buffers $results/hold_buffers.tsv func $before
 add_mode shift $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 record_hold_buffers $results/hold_buffers.tsv shift $before
 
 # legal places for the new cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
 
 estimate_parasitics -placement
-report_trees {ss tt ff shift_ss shift_tt shift_ff} $early_ports
+report_trees {ss tt ff shift_ss shift_tt shift_ff} $output_ports
 report_clock_slack ss ff
 set_mode shift
 report_clock_slack shift_ss shift_ff

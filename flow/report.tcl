@@ -208,9 +208,9 @@ proc worst_slacks {} {
 # global routing that leaves no overflow, else the flow stops
 proc route_globally {args} {
   utl::teeStringBegin
-  global_route {*}$args
-  set log [utl::teeStringEnd]
-  if {[regexp {exceed the adjusted capacity by ([0-9]+) tracks} $log -> tracks]} {
+  global_route -verbose {*}$args
+  set tracks [global_route_overflow [utl::teeStringEnd]]
+  if {$tracks > 0} {
     utl::error FLW 70 "global routing leaves an overflow of $tracks tracks"
   }
 }

@@ -23,9 +23,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 record_hold_buffers $results/hold_buffers.tsv {func shift} $before
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# scan_en is constant in both modes, which keeps its long nets from the slew repair, so it is
+# freed for one more pass on the global routes
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 
@@ -49,7 +55,7 @@ check_placement -verbose
 check_supplies
 
 estimate_parasitics -global_routing
-report_trees {ss tt ff shift_ss shift_tt shift_ff} $early_ports
+report_trees {ss tt ff shift_ss shift_tt shift_ff} $output_ports
 report_clock_slack ss ff
 report_clock_slack tt ss
 set_mode shift

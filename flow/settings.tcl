@@ -44,22 +44,41 @@ set clock_roots {u_clk_mux_smp clk_smp u_pipe_gate clk_smp u_clk_mux_ing clk_ing
 
 # placement
 set place_density 0.65
+# the nitride poly cut of these cells breaks npc.2 beside some neighbours, so they keep a free site on each side
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # clock trees
 set tree_max_skew 0.3
 set tree_cluster_size 32
-set early_ports {chn_sample[*] chn_beam[*] chn_valid}
-set port_leaf_cell sky130_fd_sc_hd__buf_16
-set port_register_cell sky130_fd_sc_hd__sdfxtp_4
-set port_source_levels 4
+set output_ports {chn_sample[*] chn_beam[*] chn_valid}
+set pipeline_gate u_pipe_gate.u_gate
+set sample_clock_mux u_clk_mux_smp.u_mux
+set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
+set memory_write_clock clk0
+set output_clock_lead_ns 0.28
+set output_buffer_cell sky130_fd_sc_hd__buf_8
+set output_link_cell sky130_fd_sc_hd__buf_1
+set output_path_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set branch_root_cell sky130_fd_sc_hd__clkbuf_16
+set delay_stage_cell sky130_fd_sc_hd__clkbuf_4
+set delay_stage_ns 0.25
+set delay_stages_max 12
+set delay_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set delay_trim_ns 0.02
 
 # timing repair
 set setup_margin 0.2
 set hold_margin 0.15
-set eco_setup_margin 0.03
+# Shift hold is repaired with less margin, because the channelizer output registers lead the tree:
+# a buffer for shift hold at their ports costs the functional output budget.
+set shift_hold_margin 0.05
+set route_hold_margin 0.05
+set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 
 # antennas and fill
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set antenna_diodes_per_pin 2
+set antenna_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -77,7 +77,7 @@ switch -- $parasitics {
   placement { estimate_parasitics -placement }
   global_route { estimate_parasitics -global_routing }
   default {
-    set spef [string map [list \{corner\} $corner] $parasitics]
+    set spef [string map [list \{corner\} $corner \{tag\} $corner_tag] $parasitics]
     if {![file readable $spef]} {
       fail "cannot read $spef"
     }
@@ -137,7 +137,7 @@ if {$mode eq "func"} {
   }
 }
 
-# arrival at each sink, late and derated
+# arrival at each sink, midway between early and late as sign-off counts clock arrival
 proc summary {arrivals} {
   set sorted [lsort -real $arrivals]
   set low [lindex $sorted 0]
@@ -154,10 +154,12 @@ foreach tree [dict get $trees $mode] {
   set groups [dict create flops {} memories {} all {} chn_output {}]
   foreach pin [all_registers -clock $tree -clock_pins] {
     set name [get_full_name $pin]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
       fail "no rising arrival of $tree at $name"
     }
+    set arrival [expr {($early + $late) / 2.0}]
     set group [expr {$name in $memory_pins ? "memories" : "flops"}]
     dict lappend groups $group $arrival
     dict lappend groups all $arrival
