@@ -19,7 +19,8 @@ check_antennas -report_file $::env(ANTENNA_REPORT)
 # net and gate pin of each violation
 set report [open $::env(ANTENNA_REPORT)]
 set out [open $::env(ANTENNA_PINS) w]
-set count 0
+set listed {}
+set pin ""
 while {[gets $report line] >= 0} {
   if {[regexp {^Net: (\S+)} $line -> net]} {
     set pin ""
@@ -28,10 +29,12 @@ while {[gets $report line] >= 0} {
     if {$pin eq ""} {
       error "violation without a pin in $::env(ANTENNA_REPORT): $line"
     }
-    puts $out "$net\t$pin"
-    incr count
-    set pin ""
+    dict set listed "$net\t$pin" 1
   }
+}
+set count [dict size $listed]
+foreach entry [dict keys $listed] {
+  puts $out $entry
 }
 close $report
 close $out
