@@ -323,11 +323,20 @@ handoff: $(HANDOFF_VIEWS)
 ci:
 	THREADS=$(THREADS) scripts/ci
 
+# every own check runs even after a failure, and the target fails at the end if any did
 signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
-	signoff run signoff/swa.toml -j $(THREADS) || true
-	$(MAKE) xcheck
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v
-	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb CLOCK_PARASITICS='$(ANTENNA_DIR)/{tag}.spef'
-	$(MAKE) hold-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv"
-	$(MAKE) check-floorplan
-	grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN_NAME)/report.txt
+	@mkdir -p $(BUILD_DIR)
+	signoff run signoff/swa.toml -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/signoff.log || true
+	@failed=""; \
+	$(MAKE) handoff $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v || failed="$$failed scan-sim"; \
+	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb CLOCK_PARASITICS='$(ANTENNA_DIR)/{tag}.spef' \
+	  || failed="$$failed clock-report"; \
+	$(MAKE) hold-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
+	  HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv" \
+	  || failed="$$failed hold-report"; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

@@ -232,7 +232,12 @@ The schedule memory, unturned, sits at the north end of the spine with at least 
 
 Signals route on met1 to met4. The power grid uses met4 and met5, and met5 straps cross the macros to reach their met4 supply pins (``vccd1``, ``vssd1``). The supply pins are met5 straps ending at the west and east edges.
 
-``clk_smp`` enters at the middle of the east edge and runs on a trunk to the spine, where a balanced tree reaches every flop and all eighteen macro clock pins. ``clk_ing``'s tree covers the west half of the middle channel and ``clk_ring``'s the north end of the spine.
+``clk_smp`` enters at the middle of the east edge and runs on a trunk to the spine, where a balanced tree reaches the flops and the memories' read clocks. ``clk_ing``'s tree covers the west half of the middle channel and ``clk_ring``'s the north end of the spine. Two groups of ``clk_smp`` sinks get branches of their own, built after the main tree.
+
+* The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from the spine, and the schedule memory's register port lies at the north end. In one tree these nine pins set the latency, and every register is padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to within half a buffer delay of the registers' mean.
+* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which brings the registers 0.24 ns ahead of the registers' mean at ss on the clock stage's estimate. The main tree gains about 0.2 ns more than this branch from routing, so at sign-off the lead is about 0.43 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
+
+The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each.
 
 Budgets
 -------
@@ -243,7 +248,7 @@ Budgets
    * - budget
      - derivation
    * - channelizer output at ss
-     - 13.333 - 8.7 - 0.4 = 4.23 ns for clock insertion, clock-to-output, buffer and wire, with 5% late derate; so insertion at the output flops is at most 2.7 ns and the tree is planned for at most 3.3 ns
+     - 13.333 - 8.7 - 0.4 = 4.23 ns for clock insertion, clock-to-output, buffer and wire, with 5% late derate; with about 0.75 ns from clock to output and 0.22 ns for the buf_8 port buffer at ss (``runs/route_03_clock_branches.rst``), insertion at the output flops is at most 3.1 ns, and the port skew limit puts them at most 0.5 ns ahead of the registers' mean
    * - channelizer input at ss
      - 13.333 - 8.7 - 0.4 = 4.23 ns plus the capture flop's insertion
    * - channelizer input hold at ff
@@ -262,3 +267,8 @@ Budgets
 The latency budget is 3 + 5 + 5 + 8 + 1 = 22 cycles to the first beam, plus up to 7 for the slot, which is 29 against 32.
 
 The utilization is the standard-cell area over the core area that the macros and their 5 um halos leave free. The macros take 2.47 mm2 and the free core area is 1.315 mm2. The synthesized cells (0.408 mm2) and the scan swap (0.055 mm2) fill 35.2% of it at the floorplan and 38.2% after placement, against the 46% that the requirements ask at the start. At 46% the cells would fit a die of 2008 by 1798 um, which cannot hold the two columns of memories and their channels (1966 um), so the starting utilization stays below the target and is listed as open. The cell area is about 0.1 mm2 below the plan's estimate because ``N_TAPS`` is 4.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that commit. A later change to them needs a reason from a report, a review or a failing test, stated in its commit message. Coverage of lines and branches (at least 90% each) runs in CI from the freeze on.

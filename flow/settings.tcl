@@ -55,7 +55,7 @@ set pipeline_gate u_pipe_gate.u_gate
 set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set memory_write_clock clk0
-set output_clock_lead_ns 0.28
+set output_clock_lead_ns 0.24
 set output_buffer_cell sky130_fd_sc_hd__buf_8
 set output_link_cell sky130_fd_sc_hd__buf_1
 set output_path_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}

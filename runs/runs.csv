@@ -8,3 +8,7 @@ route_01_first,eco,0.369,0.000,0.145,0,0,
 route_02_port_leaf,eco,0.012,0.000,-0.191,1,0,560900
 signoff_01,final,-0.022,-0.092,-0.043,,15,
 signoff_02,final,-0.129,-2.667,0.000,,13,560900
+route_03_branches,eco,0.002,0.000,0.009,0,,
+route_03_output_buffers,eco,-0.155,-3.863,0.062,0,,
+route_03_cell_view,antenna,0.083,0.000,0.008,0,0,562912
+route_03_lead_021,antenna,-0.024,-0.099,0.044,0,,
