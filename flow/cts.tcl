@@ -53,7 +53,7 @@ foreach port [get_ports $output_ports] {
     set link [odb::dbInst_create $block [[ord::get_db] findMaster $output_link_cell] output_link_[incr links]]
     $link setLocation $x $y
     $link setPlacementStatus PLACED
-    set link_net [odb::dbNet_create $block output_link_$links]
+    set link_net [odb::dbNet_create $block output_link_net_$links]
     [$link findITerm A] connect $output_net
     [$link findITerm X] connect $link_net
     foreach iterm $others {
