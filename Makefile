@@ -331,7 +331,8 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	$(MAKE) handoff $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v || failed="$$failed scan-sim"; \
-	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb CLOCK_PARASITICS='$(ANTENNA_DIR)/{tag}.spef' \
+	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
+	  CLOCK_PARASITICS='build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef' \
 	  || failed="$$failed clock-report"; \
 	$(MAKE) hold-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
 	  HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv" \

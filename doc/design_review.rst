@@ -68,7 +68,7 @@ First review
    * - R11
      - The channelizer output budget is missed by 0.05 ns with 3.0 ns of insertion.
      - medium
-     - Output flops at the east edge driving their pins through one buffer, on a leaf of their own that leads the registers' mean by 0.24 ns at ss at the clock stage (about 0.43 ns at sign-off); the memories' write clocks on a branch of their own, so that the main tree is not padded to the die's outer edges. With the measured clock-to-output, the output flops' insertion may reach 3.1 ns.
+     - Output flops at the east edge driving their pins through one buffer, on a leaf of their own that leads the registers' mean by 0.24 ns at ss at the clock stage (about 0.43 ns at sign-off); the memories' write clocks on a branch of their own, so that the main tree is not padded to the die's outer edges. With the measured clock-to-output, the output flops' insertion may reach 3.0 ns.
      - sign-off setup at ss on the ``chn_`` outputs; the clock insertion and skew report
    * - R12
      - The block takes the whole 3% IR budget, while the modulator's grid adds its own drop.

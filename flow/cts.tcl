@@ -65,18 +65,29 @@ foreach port [get_ports $output_ports] {
 global_connect
 detailed_placement
 
-# memory write clocks and channelizer output registers
+# memory clocks on the free clock and channelizer output registers
 # The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from
-# the spine, and the schedule memory's register port at the north end. In the main tree these nine
+# the spine, and both clocks of the schedule memory at the north end. In the main tree these ten
 # pins would set the latency, and every register would be padded to them. The channelizer output
 # registers need their clock about a third of a nanosecond before the registers' mean, within the
 # port skew limit, to meet the output budget at the slow corner. Both groups are taken out here and
 # get branches of their own once the main tree stands.
 set write_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend write_clock_pins [$inst findITerm $memory_write_clock]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  foreach iterm [$inst getITerms] {
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    foreach pattern $free_memory_clocks {
+      if {[string match $pattern $name]} {
+        lappend write_clock_pins $iterm
+      }
+    }
+  }
+}
+if {[llength $write_clock_pins] != $free_memory_clock_count} {
+  utl::error FLW 41 "[llength $write_clock_pins] memory clock pins match free_memory_clocks, not $free_memory_clock_count"
 }
 set output_clock_pins [lmap register $output_registers {$register findITerm CLK}]
 foreach pin [concat $write_clock_pins $output_clock_pins] {
@@ -166,6 +177,9 @@ proc delay_branch {name root sinks target} {
   detailed_placement
   puts [format "%s: %.3f ns mean arrival at ss after %d delay stages, target %.3f ns" $name $arrival \
     [llength $stages] $target]
+  if {abs($arrival - $target) > $::delay_tolerance_ns} {
+    utl::error FLW 42 [format "%s ends %.3f ns from its target" $name [expr {$arrival - $target}]]
+  }
 }
 
 # timing pins of the given database pins, found among the clocked sinks
