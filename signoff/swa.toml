@@ -115,6 +115,6 @@ reason = "the read word is held from before the acknowledge toggle crosses until
 
 [[crossing]]
 scheme = "other"
-from = ["u_ingress_fifo.storage", "u_rst_ring.reset_sync_n"]
+from = ["u_ingress_fifo.storage", "u_ring_node.ring_out_data"]
 to = ["scan_out*"]
-reason = "the last flops of the clk_ing and clk_ring chains drive scan_out, which is read only in shift, where one clock drives every chain"
+reason = "the last flops of the clk_ing and clk_ring chains drive scan_out, which is read only in shift, where one clock drives every chain; the chains are stitched by location, so these names follow the layout"
