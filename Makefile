@@ -323,10 +323,12 @@ handoff: $(HANDOFF_VIEWS)
 ci:
 	THREADS=$(THREADS) scripts/ci
 
-# every own check runs even after a failure, and the target fails at the end if any did
+# every own check runs even after a failure, and the target fails at the end if any did;
+# SIGNOFF_ARGS=--record renews the sign-off's record of figures in runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	@mkdir -p $(BUILD_DIR)
-	signoff run signoff/swa.toml -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/signoff.log || true
+	signoff run signoff/swa.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || true
 	@failed=""; \
 	$(MAKE) handoff $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \

@@ -234,7 +234,7 @@ Signals route on met1 to met4. The power grid uses met4 and met5, and met5 strap
 
 ``clk_smp`` enters at the middle of the east edge and runs on a trunk to the spine, where a balanced tree reaches the flops and the memories' read clocks. ``clk_ing``'s tree covers the west half of the middle channel and ``clk_ring``'s the north end of the spine. Two groups of ``clk_smp`` sinks get branches of their own, built after the main tree.
 
-* The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from the spine, and both clocks of the schedule memory lie at the north end. All ten are on the free clock. In one tree these pins set the latency, and every register is padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to within half a buffer delay of the registers' mean.
+* The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from the spine, and the schedule memory's register port lies at the north end. All nine are on the free clock. In one tree these pins set the latency, and every register is padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to within half a buffer delay of the registers' mean.
 * The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which brings the registers 0.24 ns ahead of the registers' mean at ss on the clock stage's estimate. The main tree gains about 0.2 ns more than this branch from routing, so at sign-off the lead is about 0.43 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
 
 The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each.

@@ -67,7 +67,7 @@ detailed_placement
 
 # memory clocks on the free clock and channelizer output registers
 # The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from
-# the spine, and both clocks of the schedule memory at the north end. In the main tree these ten
+# the spine, and the schedule memory's register port at the north end. In the main tree these nine
 # pins would set the latency, and every register would be padded to them. The channelizer output
 # registers need their clock about a third of a nanosecond before the registers' mean, within the
 # port skew limit, to meet the output budget at the slow corner. Both groups are taken out here and

@@ -54,8 +54,8 @@ set output_ports {chn_sample[*] chn_beam[*] chn_valid}
 set pipeline_gate u_pipe_gate.u_gate
 set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
-set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0 u_sched_mem.u_sram/clk1}
-set free_memory_clock_count 10
+set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
+set free_memory_clock_count 9
 set output_clock_lead_ns 0.24
 set output_buffer_cell sky130_fd_sc_hd__buf_8
 set output_link_cell sky130_fd_sc_hd__buf_1
