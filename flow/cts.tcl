@@ -229,6 +229,14 @@ delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
   [expr {$register_mean - $output_clock_lead_ns}]
 set_dont_touch [$output_root getName]
 
+# Later repairs would resize tree buffers to skew clocks on purpose, down to buf_1 on the way to
+# the north end, which made the latest sinks later than the insertion target. The trees stay as built.
+set tree_cells [lmap inst [$block getInsts] {
+  expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch $tree_cells
+puts "[llength $tree_cells] clock tree cells kept as built"
+
 # every register behind a tree cell
 set untreed 0
 foreach pin [all_registers -clock_pins] {
