@@ -113,3 +113,38 @@ Second review
      - medium
      - The boundary is defined by the apply stage: pending bits are visible from the third cycle after the strobe, and after that only advancing cycles count.
      - run ``boundary``: strobes in every cycle around a stop
+
+Review of the clock branches
+----------------------------
+
+The clock plan changed after the first routed layouts: the memories' free-clock pins and the channelizer output registers got branches of their own. The change was reviewed in the same way, on a routed layout timed with the sign-off's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - On the sign-off's parasitics the schedule memory's read clock arrives at 3.52 ns at ss, over the 3.5 ns insertion target, while the clock report, run on the flow's own extraction (about 0.1 ns lighter), passes.
+     - high
+     - The clock report in ``make signoff`` reads the sign-off's extraction. Moving the read clock to the free-clock memory branch cost the output budget (``runs/signoff_03.rst``), so it stays in the main tree, and the insertion is judged as measured.
+     - clock report of ``make signoff``, ``runs/signoff_04.rst``
+   * - C2
+     - The output registers' insertion budget of 3.1 ns assumed 0.75 ns from clock to output, while the routed path takes 0.83 ns with the scan link and 0.21 ns in the port buffer, so registers at 3.07 ns pass the report and miss the output budget by 0.037 ns.
+     - medium
+     - The budget is derived from the measured, derated delays: (4.23 - 1.04) / 1.05 = 3.0 ns.
+     - clock report; sign-off output setup at ss
+   * - C3
+     - The delay chains of the branches are never checked after the trim: the write branch ended 33 ps from its aim with a 20 ps trim step, and the output chain used 11 of its 12 stages, so a longer tree would leave the output registers early without an error.
+     - medium
+     - The clock stage stops (FLW-0042) when a branch ends more than 40 ps from its aim, which also covers a chain at its stage limit.
+     - clock stage log of every build
+   * - C4
+     - The lead of 0.24 ns that the documents quoted had not been built; its figures were interpolated from leads of 0.21 and 0.28 ns.
+     - medium
+     - Built and signed off from a clean checkout.
+     - ``runs/signoff_03.rst``, ``runs/signoff_04.rst``

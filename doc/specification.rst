@@ -266,7 +266,7 @@ Budgets
 
 The latency budget is 3 + 5 + 5 + 8 + 1 = 22 cycles to the first beam, plus up to 7 for the slot, which is 29 against 32.
 
-The utilization is the standard-cell area over the core area that the macros and their 5 um halos leave free. The macros take 2.47 mm2 and the free core area is 1.315 mm2. The synthesized cells (0.408 mm2) and the scan swap (0.055 mm2) fill 35.2% of it at the floorplan and 38.2% after placement, against the 46% that the requirements ask at the start. At 46% the cells would fit a die of 2008 by 1798 um, which cannot hold the two columns of memories and their channels (1966 um), so the starting utilization stays below the target and is listed as open. The cell area is about 0.1 mm2 below the plan's estimate because ``N_TAPS`` is 4.
+The utilization is the standard-cell area over the core area that the macros and their halos leave free. The macros take 2.47 mm2. In the build of ``runs/signoff_04.rst`` the synthesized and scan-swapped cells fill 37.4% of the free rows at the floorplan, and the placed cells with their port and repair buffers 44.1% (0.563 mm2 of 1.277 mm2, by the floorplan check's count), against the 46% that the requirements ask at the start. At 46% the cells would fit a die of 2008 by 1798 um, which cannot hold the two columns of memories and their channels (1966 um), so the starting utilization stays below the target and is listed as open. The cell area is about 0.1 mm2 below the plan's estimate because ``N_TAPS`` is 4.
 
 RTL freeze
 ----------

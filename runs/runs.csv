@@ -12,3 +12,7 @@ route_03_branches,eco,0.002,0.000,0.009,0,,
 route_03_output_buffers,eco,-0.155,-3.863,0.062,0,,
 route_03_cell_view,antenna,0.083,0.000,0.008,0,0,562912
 route_03_lead_021,antenna,-0.024,-0.099,0.044,0,,
+signoff_03_0e55162,final,0.073,0.000,0.065,0,0,562104
+signoff_03_0eefa67,final,-0.056,-0.553,,0,,
+route_03_tree_kept,antenna,-0.008,-0.009,0.047,0,,
+signoff_04_813c0eb,final,0.058,0.000,0.070,0,0,560239
