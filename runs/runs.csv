@@ -16,3 +16,4 @@ signoff_03_0e55162,final,0.073,0.000,0.065,0,0,562104
 signoff_03_0eefa67,final,-0.056,-0.553,,0,,
 route_03_tree_kept,antenna,-0.008,-0.009,0.047,0,,
 signoff_04_813c0eb,final,0.058,0.000,0.070,0,0,560239
+route_03_north_rows,antenna,-0.012,-0.012,0.084,0,,

@@ -87,7 +87,28 @@ Own scripts
    * - floorplan and scan check
      - passed: utilization 44.1% after placement, keep-outs, pin sides, macro orientation, 16 chains, routing layers
 
-``make signoff`` therefore ended with ``failed: clock-report``. The latest of the 207 sinks over 3.5 ns are the schedule memory's read clock (3.530 ns) and the slew controller's registers (3.525 ns) at the north end of the spine. The tree builder reaches them through a branch that runs up to the north edge for the epoch port registers and comes back south. Keeping the tree cells as built took the insertion from 3.552 to 3.531 ns. A tighter skew limit for the tree builder (0.12 ns) made the latest sink 0.15 ns later on the clock stage's estimate, and moving the read clock to the free-clock memory branch cost the output budget (``signoff_03.rst``). The miss stands in ``signoff/pending``.
+``make signoff`` therefore ended with ``failed: clock-report``. The latest of the 207 sinks over 3.5 ns are the schedule memory's read clock (3.530 ns) and the slew controller's registers (3.525 ns) at the north end of the spine. The tree builder reaches them through a branch that runs up to the north edge for the epoch port registers and comes back south. Four attempts were made on the insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - insertion at ss (ns)
+     - kept
+   * - tree cells kept as built through the later repairs (813c0eb)
+     - 3.552 to 3.531
+     - yes
+   * - tree builder's skew limit 0.12 ns in place of 0.3 ns
+     - latest sink 0.15 ns later on the clock stage's estimate
+     - no
+   * - schedule memory's read clock on the free-clock memory branch
+     - output budget missed by 0.056 ns (``signoff_03.rst``)
+     - no
+   * - the 121 registers on the free clock above the memories on a branch of their own
+     - 3.536, setup +0.028 ns; the main tree's mean fell by 72 ps on the clock stage's estimate, its latest sinks did not
+     - no
+
+The miss stands in ``signoff/pending`` with the best figure, 3.531 ns.
 
 Power and IR drop
 -----------------
