@@ -19,7 +19,7 @@ make signoff from a clean checkout at 813c0eb
    PASS  exceptions   3 of 3 items passed       PASS  structure    6 of 6 items passed
    PASS  gatesim      24 of 24 items passed     PASS  goals        3 of 3 items passed
    PASS  grid         7 of 7 items passed       N/A   record       17 figures were written to runs/signoff.csv
-   PASS  ir           2 of 2 items passed       N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  ir           2 of 2 items passed       N/A   lock         (no copy of the locked limits beside the clone)
    SIGNOFF PASS swa: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The clone had no copy of the locked limits beside it, so ``lock`` had nothing to compare there. The landing checks (``make ci``) run ``lock`` in the working tree, where it passes.
