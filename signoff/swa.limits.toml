@@ -86,3 +86,20 @@ max = 0
 [[goal]]
 figure = "bench_epoch_latency_max"
 max = 32
+
+# outline: 46% starting utilization of the core rows left free by the macros and their
+# halos, for the frozen RTL's 463,176 um2 of synthesized cells with their scan flops
+[[goal]]
+figure = "die_area_um2"
+max = 3670000
+
+# rectangle, aspect at most 1.5:1
+[[goal]]
+figure = "aspect_width"
+value = "die_width_um / die_height_um"
+max = 1.5
+
+[[goal]]
+figure = "aspect_height"
+value = "die_height_um / die_width_um"
+max = 1.5
