@@ -175,6 +175,48 @@ check-flow-cases: $(NETLIST)
 	    echo "$(case): failed without $($(case)_ERROR), see $$log"; exit 1; \
 	  fi;)
 
+# the workload's figures on the RTL and both netlists, and the activity that power used
+WORKLOAD_FIGURES := python3 scripts/workload_figures.py
+WORKLOAD_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
+WORKLOAD_CSV ?= runs/workload.csv
+
+.PHONY: workload-figures workload-figures-cases
+workload-figures:
+	$(WORKLOAD_FIGURES) $(WORKLOAD_SIGNOFF_DIR) --csv $(WORKLOAD_CSV)
+
+# small sign-off folders, the first whole and each other with one fault and its own message
+WORKLOAD_CASES := no_figure unparsed_figure missing_log failed_run model_errors short_window slow_output \
+  underflow no_annotated other_power_run
+workload_no_figure_ERROR := final/run.test=workload.seed2.log has no FIGURE cycles
+workload_unparsed_figure_ERROR := bench/run.test=workload.log:2 cannot be read
+workload_missing_log_ERROR := no log .*final/run.test=workload.seed3.log
+workload_failed_run_ERROR := synth from ones: the run failed
+workload_model_errors_ERROR := final from ones: 3 errors against the reference model
+workload_short_window_ERROR := final from seed1: cycles 40000, at least 50000
+workload_slow_output_ERROR := rtl: output_msps 74.99, at least 75.0
+workload_underflow_ERROR := final from activity: underflows 2, at most 0
+workload_no_annotated_ERROR := report.json has no power item annotated
+workload_other_power_run_ERROR := power used the run test=ring, not test=workload
+
+workload-figures-cases:
+	@mkdir -p $(BUILD_DIR)/cases/workload
+	@rm -rf $(BUILD_DIR)/cases/workload/none
+	@python3 tests/cases/workload_folder.py $(BUILD_DIR)/cases/workload/none --fault none
+	@$(WORKLOAD_FIGURES) $(BUILD_DIR)/cases/workload/none --csv $(BUILD_DIR)/cases/workload/none.csv \
+	  > $(BUILD_DIR)/cases/workload/none.log 2>&1 \
+	  || { echo "none: failed, but must pass (see $(BUILD_DIR)/cases/workload/none.log)"; exit 1; }
+	@echo "none: passed as it must"
+	@$(foreach case,$(WORKLOAD_CASES), \
+	  folder=$(BUILD_DIR)/cases/workload/$(case); log=$$folder.log; rm -rf $$folder; \
+	  python3 tests/cases/workload_folder.py $$folder --fault $(case) || exit 1; \
+	  if $(WORKLOAD_FIGURES) $$folder --csv $$folder.csv > $$log 2>&1; then \
+	    echo "$(case): passed, but must fail"; exit 1; \
+	  elif grep -q -- '$(workload_$(case)_ERROR)' $$log; then \
+	    echo "$(case): failed as it must: $$(grep -m 1 -- '$(workload_$(case)_ERROR)' $$log)"; \
+	  else \
+	    echo "$(case): failed without its message, see $$log"; exit 1; \
+	  fi;)
+
 .PHONY: FORCE
 FORCE:
 
@@ -340,6 +382,7 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	  HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv" \
 	  || failed="$$failed hold-report"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) workload-figures || failed="$$failed workload-figures"; \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
