@@ -228,12 +228,17 @@ HOLD_BUFFERS ?= $(wildcard $(BUILD_DIR)/*/hold_buffers.tsv)
 REPORT_DIR ?= $(BUILD_DIR)/reports
 CLOCK_PARASITICS ?= auto
 CLOCK_SETTINGS ?=
+HOLD_PARASITICS ?= $(dir $(REPORT_DB)){tag}.spef
+HOLD_RESULT ?= $(REPORT_DIR)/hold_report.tsv
+HOLD_SETTINGS ?=
+HOLD_SESSIONS ?= $(REPORT_DIR)/hold
+HOLD_CONSTRAINTS ?= constraints
 CLOCK_MODES := func shift
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 clock-report hold-report clock-report-cases hold-report-cases: THREADS = 4
 
-.PHONY: clock-report hold-report clock-report-cases hold-report-cases
+.PHONY: clock-report hold-report hold-summary clock-report-cases hold-report-cases
 clock-report: $(MACRO_LEFS) $(MACRO_LIBS)
 	@test -f $(REPORT_DB) || { echo "clock-report: no database $(REPORT_DB)"; exit 1; }
 	@rm -rf $(REPORT_DIR)/clock
@@ -249,9 +254,21 @@ clock-report: $(MACRO_LEFS) $(MACRO_LIBS)
 
 hold-report: $(MACRO_LEFS) $(MACRO_LIBS)
 	@test -f $(REPORT_DB) || { echo "hold-report: no database $(REPORT_DB)"; exit 1; }
+	@rm -rf $(REPORT_DIR)/hold
+	@mkdir -p $(REPORT_DIR)/hold
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  name=$(REPORT_DIR)/hold/$${mode}_$$corner; \
+	  REPORT_DB=$(REPORT_DB) HOLD_BUFFERS='$(HOLD_BUFFERS)' HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	    HOLD_PARASITICS='$(HOLD_PARASITICS)' HOLD_CONSTRAINTS=$(HOLD_CONSTRAINTS) HOLD_PATHS=$$name.tsv \
+	    $(PNR_TCL) scripts/hold_report.tcl > $$name.log 2>&1 \
+	    || echo "hold report: $$mode at $$corner stopped, see $$name.log"; \
+	  grep '^hold report:' $$name.log || true; \
+	done; done
+	@$(MAKE) --no-print-directory hold-summary HOLD_SESSIONS=$(REPORT_DIR)/hold
+
+hold-summary:
 	@mkdir -p $(REPORT_DIR)
-	REPORT_DB=$(REPORT_DB) HOLD_BUFFERS='$(HOLD_BUFFERS)' HOLD_RESULT=$(REPORT_DIR)/hold_report.tsv \
-	  $(PNR_TCL) scripts/hold_report.tcl 2>&1 | tee $(REPORT_DIR)/hold_report.log
+	tclsh scripts/hold_report_summary.tcl $(HOLD_SESSIONS) $(HOLD_RESULT) $(HOLD_SETTINGS) | tee $(REPORT_DIR)/hold_report.txt
 
 # inputs on which each report must fail with its own message, some made from a good database
 clock_tight_target_RUN := clock-report CLOCK_SETTINGS=tests/cases/clock_tight_target.tcl
@@ -259,11 +276,37 @@ clock_tight_target_ERROR := ^FAIL clk_ring skew at all, func .*target <= 0.001 n
 open_memory_clock_INPUT := odb
 open_memory_clock_RUN := clock-report REPORT_DB=$(REPORT_DIR)/cases/open_memory_clock.odb
 open_memory_clock_ERROR := ^clock report: 1 register clock pins get no clock: u_sched_mem.u_sram/clk1
-hold_over_budget_INPUT := tsv
-hold_over_budget_RUN := hold-report HOLD_BUFFERS=$(REPORT_DIR)/cases/hold_over_budget.tsv
+hold_over_budget_RUN := hold-report HOLD_SETTINGS=tests/cases/hold_over_budget.tcl
 hold_over_budget_ERROR := ^FAIL hold buffers at tt_025C_1v80, all pairs
 hold_unparsed_RUN := hold-report HOLD_BUFFERS=tests/cases/hold_unparsed.tsv
 hold_unparsed_ERROR := ^hold report: tests/cases/hold_unparsed.tsv:3 cannot be read
+hold_no_header_RUN := hold-report HOLD_BUFFERS=tests/cases/hold_no_header.tsv
+hold_no_header_ERROR := ^hold report: tests/cases/hold_no_header.tsv:1 cannot be read
+hold_repeated_buffer_RUN := hold-report HOLD_BUFFERS=tests/cases/hold_repeated_buffer.tsv
+hold_repeated_buffer_ERROR := ^hold report: tests/cases/hold_repeated_buffer.tsv:3 lists hold1 again
+hold_unknown_buffer_RUN := hold-report HOLD_BUFFERS=tests/cases/hold_unknown_buffer.tsv
+hold_unknown_buffer_ERROR := ^hold report: tests/cases/hold_unknown_buffer.tsv:2 names hold0, which the timer does not find
+hold_untimed_buffer_RUN := hold-report HOLD_BUFFERS=tests/cases/hold_untimed_buffer.tsv
+hold_untimed_buffer_ERROR := ^hold report: no hold path at ss_100C_1v60 passes 1 hold buffers: u_clk_mux_smp.u_mux
+hold_no_records_RUN := hold-report HOLD_BUFFERS=
+hold_no_records_ERROR := ^hold report: no hold buffer records given
+hold_no_parasitics_RUN := hold-report HOLD_PARASITICS=$(REPORT_DIR)/cases/hold_no_parasitics/{tag}.spef
+hold_no_parasitics_ERROR := ^hold report: cannot read .*/hold_no_parasitics/ss.spef
+hold_bare_parasitics_RUN := hold-report HOLD_PARASITICS=tests/cases/hold_bare_parasitics.spef
+hold_bare_parasitics_ERROR := ^hold report: tests/cases/hold_bare_parasitics.spef leaves the nets of
+hold_no_memory_view_RUN := hold-report MACRO_LIBS='$(filter %_ss.lib,$(MACRO_LIBS))'
+hold_no_memory_view_ERROR := ^hold report: no tt_025C_1v80 library for sky130_sram
+hold_open_flop_clock_INPUT := odb
+hold_open_flop_clock_RUN := hold-report REPORT_DB=$(REPORT_DIR)/cases/hold_open_flop_clock.odb HOLD_PARASITICS='$(HOLD_PARASITICS)'
+hold_open_flop_clock_ERROR := ^hold report: .* has 0 clocked inputs, not one
+hold_no_tree_roots_RUN := hold-report FLOW_SETTINGS=tests/cases/hold_no_tree_roots.tcl
+hold_no_tree_roots_ERROR := ^hold report: the clock of .* reaches no tree root
+hold_no_clocks_RUN := hold-report HOLD_CONSTRAINTS=tests/cases/hold_no_clocks
+hold_no_clocks_ERROR := ^hold report: func at ss_100C_1v60 gives no hold paths
+hold_unparsed_result_RUN := hold-summary HOLD_SESSIONS=tests/cases/hold_unparsed_result
+hold_unparsed_result_ERROR := ^hold report: tests/cases/hold_unparsed_result/func_ss_100C_1v60.tsv:3 cannot be read
+hold_no_result_RUN := hold-summary HOLD_SESSIONS=$(REPORT_DIR)/cases/hold_no_result/hold
+hold_no_result_ERROR := ^hold report: no result for func at ss_100C_1v60
 
 define report_cases
 	@mkdir -p $(REPORT_DIR)/cases
@@ -284,8 +327,14 @@ endef
 clock-report-cases:
 	$(call report_cases,clock_tight_target open_memory_clock)
 
+HOLD_CASES := hold_over_budget hold_unparsed hold_no_header hold_repeated_buffer hold_unknown_buffer \
+  hold_untimed_buffer hold_no_records hold_no_parasitics hold_bare_parasitics hold_no_memory_view \
+  hold_open_flop_clock hold_no_tree_roots hold_no_clocks hold_unparsed_result hold_no_result
+
+# the case logs are appended to, so old ones go first
 hold-report-cases:
-	$(call report_cases,hold_over_budget hold_unparsed)
+	@rm -f $(HOLD_CASES:%=$(REPORT_DIR)/cases/%.log)
+	$(call report_cases,$(HOLD_CASES))
 
 # the routed layout and its GDS, the files that sign-off reads
 STREAM_LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(abspath $(MACRO_LEFS))
@@ -314,8 +363,9 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SPEFS := $(CORNERS:%=$(ANTENNA_DIR)/%.spef)
 HANDOFF_INPUTS := $(ANTENNA_DIR)/$(DESIGN_NAME).odb $(HANDOFF_SPEFS) flow/handoff.tcl flow/handoff_model.tcl \
   $(FLOW_INPUTS) $(SHIFT_SDC_FILE)
+HANDOFF_HOLD_REPORT := hold_report.txt hold_report.tsv
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef _func.sdc _shift.sdc \
-  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)) $(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%)
 
 $(HANDOFF_SPEFS): $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
 $(BUILD_DIR)/final/$(DESIGN_NAME).v: $(BUILD_DIR)/final/$(DESIGN_NAME).def ;
@@ -357,8 +407,68 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).spef: $(ANTENNA_DIR)/$(firstword $(subst _, ,
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
+# the hold report as make hold-report wrote it, which must be newer than the layout
+$(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(REPORT_DIR)/% $(ANTENNA_DIR)/$(DESIGN_NAME).odb
+	@test $< -nt $(ANTENNA_DIR)/$(DESIGN_NAME).odb \
+	  || { echo "handoff: $< is older than $(ANTENNA_DIR)/$(DESIGN_NAME).odb, run make hold-report on it"; exit 1; }
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
+
+# checks on the views: the abstract against the netlist and the die, both modes' constraints on the
+# flat block at every corner, and the timing models against flat timing at ss and ff
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/work/check
+HANDOFF_CHECK_REPORT ?= $(HANDOFF_DIR)/work/handoff_check.txt
+HANDOFF_CHECK_MODES := func shift
+HANDOFF_MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# one session: its log in the check folder, its verdict lines on the report
+handoff_session = $(2) > $(HANDOFF_CHECK_DIR)/$(1).log 2>&1 \
+  || { grep -q ': FAIL' $(HANDOFF_CHECK_DIR)/$(1).log \
+  || echo "handoff check: FAIL $(1) stopped without a verdict, see $(HANDOFF_CHECK_DIR)/$(1).log" >> $(HANDOFF_CHECK_DIR)/$(1).log; \
+  touch $(HANDOFF_CHECK_DIR)/failed; }; \
+  grep -E '^(lef check|sdc check|port timing|model check|handoff check): ' $(HANDOFF_CHECK_DIR)/$(1).log || true;
+
+handoff-check handoff-check-cases: THREADS = 4
+
+.PHONY: handoff-check handoff-check-cases
+handoff-check: $(MACRO_LEFS) $(MACRO_LIBS)
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(dir $(HANDOFF_CHECK_REPORT))
+	@{ export HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) CHECK_WORK=$(HANDOFF_CHECK_DIR); \
+	echo "hand-off checks on $(HANDOFF_CHECK_VIEWS)"; \
+	$(call handoff_session,lef,DIE_DEF=$(BUILD_DIR)/final/$(DESIGN_NAME).def $(PNR_TCL) scripts/handoff_lef_check.tcl) \
+	$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,sdc_$(mode)_$(corner), \
+	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) $(PNR_TCL) scripts/handoff_sdc_check.tcl))) \
+	$(foreach view,flat model,$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_session,$(view)_$(corner), \
+	  PORT_VIEW=$(view) CHECK_CORNER=$(corner) $(PNR_TCL) scripts/handoff_port_timing.tcl))) \
+	$(call handoff_session,model,tclsh scripts/handoff_model_compare.tcl $(HANDOFF_CHECK_DIR) $(HANDOFF_MODEL_CORNERS)) \
+	} | tee $(HANDOFF_CHECK_REPORT)
+	@if [ -e $(HANDOFF_CHECK_DIR)/failed ]; then echo "handoff-check: failed, see $(HANDOFF_CHECK_REPORT)"; exit 1; fi
+
+# views on which the checks must fail, each with its own message, made from the good ones
+handoff_pin_off_edge_ERROR := ^lef check: chn_beam\[0\] at .* is not on one die edge
+handoff_unmatched_port_ERROR := ^sdc check: .*port .chn_valid_q. not found
+handoff_changed_arc_ERROR := ^model check: ss_100C_1v60 chn_sample\[0\] setup: model slack
+HANDOFF_CASES := handoff_pin_off_edge handoff_unmatched_port handoff_changed_arc
+
+handoff-check-cases:
+	@mkdir -p $(HANDOFF_DIR)/work/cases
+	@$(foreach case,$(HANDOFF_CASES), \
+	  views=$(HANDOFF_DIR)/work/cases/$(case); log=$$views.log; rm -rf $$views; mkdir -p $$views; \
+	  ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).* $(abspath $(HANDOFF_DIR))/$(DESIGN_NAME)_* $$views/; \
+	  CASE_VIEWS=$$views tclsh tests/cases/$(case).tcl > $$log 2>&1 || { echo "$(case): no input made (see $$log)"; exit 1; }; \
+	  if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$$views HANDOFF_CHECK_DIR=$$views/check \
+	    HANDOFF_CHECK_REPORT=$$views/check.txt >> $$log 2>&1; then \
+	    echo "$(case): passed, but must fail"; exit 1; \
+	  elif grep -q -- '$($(case)_ERROR)' $$log; then \
+	    echo "$(case): failed as it must: $$(grep -m 1 -- '$($(case)_ERROR)' $$log)"; \
+	  else \
+	    echo "$(case): failed without its message, see $$log"; exit 1; \
+	  fi;)
 
 # landing checks, and the whole sign-off from the RTL to GDS
 .PHONY: ci signoff
@@ -372,7 +482,6 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	@mkdir -p $(BUILD_DIR)
 	signoff run signoff/swa.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || true
 	@failed=""; \
-	$(MAKE) handoff $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v || failed="$$failed scan-sim"; \
 	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
@@ -380,8 +489,10 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	  || failed="$$failed clock-report"; \
 	$(MAKE) hold-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
 	  HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv" \
+	  HOLD_PARASITICS='build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef' \
 	  || failed="$$failed hold-report"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) handoff handoff-check $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
 	$(MAKE) workload-figures || failed="$$failed workload-figures"; \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The switchover aligner is handed to the modulator's top level as a hard block with its GDS, an abstract LEF, a netlist, Liberty timing views for the slow, typical and fast corners, extracted SPEF and the constraints of both modes. The views are built by ``make handoff`` from the routed database.
+The switchover aligner is handed to the modulator's top level as a hard block with its GDS, an abstract LEF, a netlist, Liberty timing views for the slow, typical and fast corners, extracted SPEF, the constraints of both modes and the hold report. The views are built by ``make handoff`` from the routed database and checked by ``make handoff-check``.
 
 Placement at the top level
 --------------------------
 
-The block is a rectangle. Its ingress ports are on the west edge, the channelizer ports and ``clk_smp`` on the east edge, the epoch and ring ports on the north edge and the scan ports on the south edge. The channelizer sits across the die, so the block's east edge should face the channelizer's route. Signals inside the block use met1 to met4, and met5 carries the block's power straps. The abstract LEF closes every layer from met1 to met5 over the whole block, the 12 um gaps between the met5 straps included, so the top level routes around the block.
+The block is a rectangle. The ingress ports, ``clk_ing`` and ``rst_ing_n`` are on the west edge, the channelizer ports, ``clk_smp`` and ``rst_smp_n`` on the east edge, the epoch and ring ports, ``clk_ring`` and ``rst_ring_n`` on the north edge and the scan ports on the south edge. The channelizer sits across the die, so the block's east edge should face the channelizer's route. Signals inside the block use met1 to met4, and met5 carries the block's power straps. The abstract LEF closes every layer from met1 to met5 over the whole block, the 12 um gaps between the met5 straps included, so the top level routes around the block.
 
 Power
 -----
@@ -26,39 +26,182 @@ In shift mode (``scan_mode`` and ``scan_en`` high) ``scan_clk`` drives all three
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The folder ``work/`` beside them holds the logs, the input stamp and the constraints that the models are written from, and is not part of the hand-off.
+``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - written by
      - use at the top level
    * - ``swa.gds``
      - layout with the standard cells and SRAM macros merged in
+     - copy of ``final/swa.gds``, the GDS that sign-off reads
      - chip GDS, DRC and LVS
    * - ``swa.lef``
      - abstract: outline, pins with their antenna areas, met1 to met5 closed over the block
+     - the router, from the routed database
      - floorplan and routing
    * - ``swa.v``
      - routed netlist without fill and tap cells
+     - copy of ``final/swa.v``
      - flat timing and gate-level simulation
    * - ``swa_ss_100C_1v60.spef``, ``swa_tt_025C_1v80.spef``, ``swa_ff_n40C_1v95.spef``
      - extracted parasitics of ``swa.v``
+     - copies of the antenna stage's extraction
      - flat timing
    * - ``swa_ss_100C_1v60.lib``, ``swa_tt_025C_1v80.lib``, ``swa_ff_n40C_1v95.lib``
      - timing model of the functional mode, library ``swa_<corner>``, cell ``swa``
+     - the router, one session a corner
      - timing with the block as one cell
    * - ``swa_func.sdc``, ``swa_shift.sdc``
      - constraints of each mode as the block was timed, with every value resolved
+     - the router, from the routed database with its parasitics
      - flat timing and the port budgets
+   * - ``hold_report.txt``, ``hold_report.tsv``
+     - hold-buffer share by corner and domain pair (``.txt``) and its listing by buffer (``.tsv``)
+     - copies of the output of ``make hold-report``
+     - hold review of the block
 
 Signal pins are on met3 at the west and east edges and on met2 at the north and south edges. ``VPWR`` and ``VGND`` are 1.6 um met5 squares where each strap meets the west and east edges, 27.2 um apart for each net.
 
 Each Liberty model is written in a session of its own corner from the block's standard-cell library at that corner (``sky130_fd_sc_hd``, corners ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). The models cover the functional mode only. ``clk_smp``, ``clk_ing`` and ``clk_ring`` have their clock tree delays in the model, and ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low, so these four ports have no arcs. The shift mode is timed flat, from ``swa.v``, the SPEF and ``swa_shift.sdc``. The models are written from constraints without driving cells, so the top level adds its own drivers.
 
-The clock-to-output arcs of the models are nominal, so the top level must derate the block's instance by the same 5% for on-chip variation as its own cells (0.95 early, 1.05 late). With that derate the models agreed with the block's own timing at ``chn_sample[0]`` and ``chn_slot`` to within 3 ps at ss and ff. The models keep the arcs from the functional clocks to ``scan_out``, which the functional constraints declare false, and the top level should not time them in the functional mode.
+The clock-to-output arcs of the models are nominal, so the top level must derate the block's instance by the same 5% for on-chip variation as its own cells (0.95 early, 1.05 late). With that derate the models agree with flat timing of the block within 7.6 ps at ss and 3.3 ps at ff on every port of the channelizer, ingress, epoch and ring interfaces (see the results below). At an input port the model's hold slack can be up to 6.8 ps better than flat timing, so the top level should not spend its hold uncertainty below that. The models keep the arcs from the functional clocks to ``scan_out``, which the functional constraints declare false, and the top level should not time them in the functional mode.
 
-The SRAM macros have only a typical timing view, which the block uses at every corner. The block's constraints derate them by 20% early and by 25% late at ss and 20% late at tt and ff. Every figure that rests on them is an estimate, and so are the arcs of the Liberty models through the memories.
+The SRAM macros have only a typical timing view, which the block uses at every corner. The block's constraints derate them by 20% early and by 25% late at ss and 20% late at tt and ff. Every figure that rests on them is an estimate, and so are the arcs of the Liberty models through the memories. A top level that times the block flat needs the same typical views under a library of each corner, as ``build/swa/macros/`` holds them.
 
 The SDC files carry no procedures and need no other file. The port delays of the epoch, ingress and ring ports in ``swa_func.sdc``, and of every port but the resets in ``swa_shift.sdc``, are referenced to a register clock pin inside the block near the mean arrival of their clock (``-reference_pin``). These budgets follow the block's clock tree and hold only in flat timing with ``swa.v``. Library cells are named without their library, so any copy of the views matches. One file serves every corner, so the memories' late derate in it is the 25% of ss.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the views as the top level would, each time in a new router session that holds the kit's libraries of one corner alone, because with several corners loaded a fast view took the slow corner's clock-to-output. It writes the sessions' logs into ``work/check/`` and a short report into ``work/handoff_check.txt``. The target fails when a check fails or cannot run: a missing file, a line that cannot be read, a session that stops without a verdict or an interface with no port compared. ``make handoff-check-cases`` runs the checks on copies of the views with one fault each, made by ``tests/cases/handoff_*.tcl``, and passes only when each copy fails with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what is read
+     - passes when
+   * - abstract
+     - the technology LEF and ``swa.lef`` alone, the die of ``final/swa.def`` and the ports of ``swa.v``
+     - the LEF holds the one macro ``swa``, of the die's size; every port bit of ``swa.v`` is a pin of the same direction and the only other pins are ``VPWR`` and ``VGND``; each shape of a signal pin lies on one die edge, the edge that ``pin_edges`` in ``flow/settings.tcl`` plans for the port, on met3 at the west and east edges and on met2 at the north and south edges; each supply shape lies on met5 at the west or east edge, and both nets have shapes at both edges
+   * - constraints
+     - ``swa.v``, the SPEF of each corner and each mode's SDC, in six sessions
+     - reading prints no warning (an object that matches nothing, a parasitic net that the timer passes by) and ``check_setup`` prints nothing; the worst setup and hold slack are reported, not judged
+   * - timing models
+     - at ss and at ff, ``swa.v`` with its SPEF, and the model as the one cell of a wrapper over ``swa.lef``, both with ``swa_func.sdc``
+     - every port of the channelizer, ingress, epoch and ring interfaces is timed in both views with the same clocks, and the worst setup and hold slack at the port differ by at most 10 ps
+
+The model has no register clock pin inside, so both views of the model check read ``swa_func.sdc`` with every ``-reference_pin`` taken out, and the port delays then refer to the clock at the port. With the same delays, drivers and loads in both views, a difference of slack is a difference of arrival at an output port or of required time at an input port. The constraints' 5% derate applies to the model's instance as it would at the top level. The 10 ps tolerance covers what the model leaves out: it lumps the wire behind each port into the pin capacitance, where flat timing drives the wire's resistance, and it interpolates between characterized slews. It is a fifth of the 50 ps hold uncertainty.
+
+The checks do not read the GDS, the hold report or the typical model, and they do not judge slack, antenna areas or pin spacing. The GDS is the file that sign-off's DRC and LVS read, and the hold report applies its own targets.
+
+Results
+~~~~~~~
+
+The checks were run on the views of the layout of run ``route_03_north_rows`` in ``runs/runs.csv``, the fourth attempt on the sample clock's insertion in ``runs/signoff_04.rst``. Its clock-tree settings were not kept, so these figures are those of that layout, not of one built from the current flow. The hand-off took about 20 s, the checks 6 s and the cases 16 s, with four threads.
+
+The abstract check found the macro ``swa`` of 2007.98 um by 1965.90 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 72 ``VPWR`` and 71 ``VGND`` shapes on met5 at each of the west and east edges.
+
+Every constraint session read without a warning and ``check_setup`` printed nothing. The slacks are on the router's extraction, which the SPEF files hold. The ss setup figure is below zero there; ``runs/signoff_04.rst`` records +0.028 ns for this layout on the sign-off's extraction.
+
+.. list-table:: Constraint check, worst slack (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - at
+     - hold
+     - at
+   * - func
+     - ss_100C_1v60
+     - -0.012
+     - ``chn_sample[13]``
+     - 0.474
+     - ``u_slew_ctrl.count_q[29]$_DFF_P_/D``
+   * - func
+     - tt_025C_1v80
+     - 1.949
+     - ``chn_sample[13]``
+     - 0.242
+     - ``gen_beam[2].u_beam_mem.u_sram/din0[4]``
+   * - func
+     - ff_n40C_1v95
+     - 2.723
+     - ``chn_sample[13]``
+     - 0.122
+     - ``gen_beam[2].u_beam_mem.u_sram/din0[4]``
+   * - shift
+     - ss_100C_1v60
+     - 20.383
+     - ``u_state_loop.symbol[6][10]$_DFF_P_/D``
+     - 0.255
+     - ``chn_sample[15]``
+   * - shift
+     - tt_025C_1v80
+     - 21.529
+     - ``u_state_loop.symbol[6][10]$_DFF_P_/D``
+     - 0.118
+     - ``chn_sample[15]``
+   * - shift
+     - ff_n40C_1v95
+     - 22.029
+     - ``u_state_loop.symbol[6][10]$_DFF_P_/D``
+     - 0.076
+     - ``chn_sample[15]``
+
+The model check compared 632 port checks (158 ports, setup and hold, at two corners). The table gives the largest difference of each interface, model slack minus flat slack. At ``chn_sample[0]`` and ``chn_slot`` the difference was at most 1.6 ps.
+
+.. list-table:: Model check, largest difference (ps)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - setup at ss
+     - hold at ss
+     - setup at ff
+     - hold at ff
+   * - channelizer (``chn_*``)
+     - 38
+     - -3.7 (``chn_sample[13]``)
+     - -2.0 (``chn_sample[17]``)
+     - -1.0 (``chn_sample[12]``)
+     - -0.9 (``chn_sample[10]``)
+   * - ingress (``ing_*``)
+     - 69
+     - -7.6 (``ing_data[9]``)
+     - +6.8 (``ing_data[9]``)
+     - -3.3 (``ing_data[9]``)
+     - +1.7 (``ing_data[9]``)
+   * - epoch (``epoch_*``)
+     - 33
+     - -1.9 (``epoch_count[0]``)
+     - +2.4 (``epoch_count[0]``)
+     - -1.0 (``epoch_count[0]``)
+     - +0.8 (``epoch_count[0]``)
+   * - ring (``ring_*``)
+     - 18
+     - -4.3 (``ring_in_data[5]``)
+     - +4.5 (``ring_in_data[5]``)
+     - -1.8 (``ring_in_data[5]``)
+     - +1.1 (``ring_in_data[5]``)
+
+.. list-table:: Faulty views of ``make handoff-check-cases``
+   :header-rows: 1
+
+   * - case
+     - fault
+     - first failing line
+   * - ``handoff_pin_off_edge``
+     - ``chn_beam[0]`` moved 2 um in from the east edge in ``swa.lef``
+     - ``lef check: chn_beam[0] at (2005.180 958.990) is not on one die edge``
+   * - ``handoff_unmatched_port``
+     - the load of ``chn_valid`` set on ``chn_valid_q`` in ``swa_func.sdc``
+     - ``sdc check: [WARNING STA-0366] port 'chn_valid_q' not found.``
+   * - ``handoff_changed_arc``
+     - both clock-to-output rise tables of ``chn_sample[0]`` 20 ps longer in ``swa_ss_100C_1v60.lib``
+     - ``model check: ss_100C_1v60 chn_sample[0] setup: model slack 0.0362 ns, flat 0.0588 ns, -22.6 ps``

@@ -3,17 +3,28 @@ proc fail {message} {
   exit 1
 }
 
+set mode $::env(HOLD_MODE)
+set corner $::env(HOLD_CORNER)
 set database $::env(REPORT_DB)
+set result $::env(HOLD_PATHS)
 set records [expr {[info exists ::env(HOLD_BUFFERS)] ? [string trim $::env(HOLD_BUFFERS)] : ""}]
-set listing [expr {[info exists ::env(HOLD_RESULT)] ? $::env(HOLD_RESULT) : ""}]
-set limit_pct 8.0
-set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+if {$records eq ""} {
+  fail "no hold buffer records given"
+}
+set corner_tag [lindex [split $corner _] 0]
+set parasitics [expr {[info exists ::env(HOLD_PARASITICS)] ? [string trim $::env(HOLD_PARASITICS)] : ""}]
+if {$parasitics eq ""} {
+  set parasitics [file dirname $database]/{tag}.spef
+}
+set spef [string map [list \{corner\} $corner \{tag\} $corner_tag] $parasitics]
+set constraints [expr {[info exists ::env(HOLD_CONSTRAINTS)] ? $::env(HOLD_CONSTRAINTS) : "constraints"}]
+set sdc $constraints/$mode.sdc
 
-# libraries, typical alone: the session only traces paths and reads the clocks of the registers
+# libraries of this corner alone
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-set macro_libs [lsearch -all -inline $::env(MACRO_LIBS) *_tt.lib]
-foreach file [list $database constraints/func.sdc $cell_lib {*}$::env(MACRO_LEFS) {*}$macro_libs {*}$records] {
+set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set macro_libs [lsearch -all -inline $::env(MACRO_LIBS) *_$corner_tag.lib]
+foreach file [list $database $sdc $spef $::env(FLOW_SETTINGS) $cell_lib {*}$::env(MACRO_LEFS) {*}$macro_libs {*}$records] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -31,11 +42,19 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# In functional mode each register's clock is the tree it sits on, so the functional constraints
-# name the domains of shift paths too.
-set ::env(SIGNOFF_CORNER) tt_025C_1v80
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set unviewed {}
+dict for {name master} $masters {
+  if {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && [get_lib_cells -quiet */$name] eq ""} {
+    lappend unviewed $name
+  }
+}
+if {[llength $unviewed] > 0} {
+  fail "no $corner library for [join $unviewed {, }]"
+}
 
 # standard-cell area
 proc is_physical {master} {
@@ -51,285 +70,305 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_um2 [$inst getMaster]]}]
   }
 }
-if {$cell_area <= 0} {
-  fail "$database holds no standard cells"
-}
 
-# hold buffers, from the repair's records
-set corner_names [dict create ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95]
+# hold buffers, from the repair stages' records
 set buffers {}
-set passes {}
 foreach file $records {
   set in [open $file]
-  set number 0
+  if {[gets $in line] < 0 || $line ne "mode\tcorner\tinstance\tmaster\tarea_um2"} {
+    fail "$file:1 cannot be read: not the header mode, corner, instance, master, area_um2"
+  }
+  set number 1
   while {[gets $in line] >= 0} {
     incr number
-    if {$number == 1} {
-      if {$line ne "mode\tcorner\tinstance\tmaster\tarea_um2"} {
-        fail "$file:1 is not the header mode, corner, instance, master, area_um2"
-      }
-      continue
-    }
-    lassign [split $line \t] mode corner instance master area
-    if {[dict exists $corner_names $corner]} {
-      set corner [dict get $corner_names $corner]
-    }
-    if {[llength [split $line \t]] != 5 || $mode ni {func shift} || $corner ni $corners
+    set fields [split $line \t]
+    lassign $fields record_mode record_corner instance master area
+    if {[llength $fields] != 5 || $record_mode ni {func shift} || $record_corner eq ""
         || ![string is double -strict $area] || $area <= 0 || $instance eq ""} {
       fail "$file:$number cannot be read: $line"
     }
     if {[dict exists $buffers $instance]} {
       fail "$file:$number lists $instance again"
     }
-    if {[lindex $passes end] ne [list $mode $corner]} {
-      lappend passes [list $mode $corner]
-    }
-    dict set buffers $instance [dict create mode $mode corner $corner master $master area $area pass [expr {[llength $passes] - 1}]]
+    dict set buffers $instance "$file:$number"
   }
   close $in
-  if {$number == 0} {
-    fail "$file is empty, without even its header"
+}
+dict for {instance line} $buffers {
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || [get_cells -quiet $instance] eq ""} {
+    fail "$line names $instance, which the timer does not find in $database"
   }
+  dict set buffers $instance [[$inst getMaster] getName]
 }
 
-# or, without records, by cell and name
-# Delay cells serve nowhere but hold, and the repair names its buffers hold<N>. Cells that
-# carry a clock belong to the tree.
-if {$records eq ""} {
-  set source "the database, by cell type and name (no hold_buffers.tsv given)"
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    set delay_cell [regexp {__(dlygate|dlymetal|clkdlybuf)} $name]
-    set named [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {__(buf|clkbuf)_} $name]}]
-    if {!($delay_cell || $named)} {
-      continue
-    }
-    set cell [get_cells -quiet [$inst getName]]
-    if {$cell eq ""} {
-      fail "the timer finds no instance [$inst getName]"
-    }
-    if {[get_property [get_pins -of_objects $cell -filter "direction == output"] clocks] ne ""} {
-      continue
-    }
-    dict set buffers [$inst getName] [dict create mode - corner - master $name area [area_um2 $master] pass -1]
-  }
-} else {
-  set source "[join $records {, }] ([dict size $buffers] buffers in [llength $passes] passes)"
+# parasitics
+# A SPEF of another layout still reads, so the nets on both sides of every hold buffer must be annotated.
+read_spef $spef
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+  dict set unannotated [string map {\\ {}} [string trim $line]] 1
 }
-
-# launching and capturing domains of the paths through each buffer
-# A port in shift is the tester's, on scan_clk. In functional mode it is the clock of its delay,
-# and a port that mode leaves untimed (case analysis, false path) starts or ends no path. Records
-# from the database have no mode: an untimed port then goes by its own name.
-proc port_domain {port mode} {
-  if {$mode eq "shift"} {
-    return port:scan_clk
+set bare {}
+dict for {instance master} $buffers {
+  set cell [get_cells $instance]
+  set drivers [get_pins -of_objects $cell -filter "direction == output"]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    lappend drivers {*}[get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
   }
-  if {![dict exists $::port_domains $port]} {
-    set domain {}
-    set direction [get_property [get_ports $port] direction]
-    set option [expr {$direction eq "input" ? "-from" : "-to"}]
-    set end [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]
-    foreach path [find_timing_paths $option [get_ports $port] -path_delay min_max] {
-      set domain port:[get_name [get_property $path $end]]
+  foreach pin $drivers {
+    if {[dict exists $unannotated [get_full_name $pin]]} {
+      lappend bare $instance
       break
     }
-    dict set ::port_domains $port $domain
   }
-  set domain [dict get $::port_domains $port]
-  if {$domain eq "" && $mode eq "-"} {
-    set domain port:[regsub {\[[0-9]+\]$} $port {}]
-  }
-  return $domain
 }
-set port_domains {}
-
-proc pin_domains {pin} {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {$clocks eq ""} {
-    return unclocked
-  }
-  return $clocks
+if {[llength $bare] > 0} {
+  fail "$spef leaves the nets of [llength $bare] hold buffers without parasitics: [join [lrange $bare 0 4] {, }]"
 }
 
-proc capture_domains {pin mode} {
+# constraints of the mode, with port budgets from the built tree
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# domains
+# In shift scan_clk drives every tree, so a register belongs to the tree of the clock mux behind it,
+# named by that mux's functional clock.
+source $::env(FLOW_SETTINGS)
+set tree_roots {}
+dict for {tree mux} $clock_muxes {
+  dict set tree_roots $mux $tree
+}
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc is_memory {cell} {
+  [[$::block findInst [get_full_name $cell]] getMaster] isBlock
+}
+
+proc clock_input {cell} {
+  set inputs {}
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $input clocks] ne ""} {
+      lappend inputs $input
+    }
+  }
+  if {[llength $inputs] != 1} {
+    fail "[get_full_name $cell] has [llength $inputs] clocked inputs, not one"
+  }
+  return [lindex $inputs 0]
+}
+
+set trees {}
+proc tree_of {pin} {
+  set start [get_full_name $pin]
+  if {[dict exists $::trees $start]} {
+    return [dict get $::trees $start]
+  }
+  for {set step 0} {$step < 64} {incr step} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set cell [get_property [lindex $drivers 0] instance]
+    if {[dict exists $::tree_roots [get_full_name $cell]]} {
+      dict set ::trees $start [dict get $::tree_roots [get_full_name $cell]]
+      return [dict get $::trees $start]
+    }
+    set pin [clock_input $cell]
+  }
+  fail "the clock of $start reaches no tree root"
+}
+
+proc domain {pin path side} {
+  set clock [get_property $path [expr {$side eq "launch" ? "startpoint_clock" : "endpoint_clock"}]]
   if {[get_property $pin is_port]} {
-    return [port_domain [get_full_name $pin] $mode]
-  }
-  # an open output ends the search, not a path
-  if {[get_property $pin direction] ne "input"} {
-    return {}
+    return port:[get_name $clock]
   }
   set cell [get_property $pin instance]
-  set clock_pins {}
-  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $input is_register_clock] || [get_property $input clocks] ne ""} {
-      lappend clock_pins $input
-    }
+  if {[is_memory $cell]} {
+    return memories
   }
-  # memory pins belong to the port of their number (addr1 to clk1)
-  if {[llength $clock_pins] > 1 && [regexp {/[a-z_]+?([0-9])(\[[0-9]+\])?$} [get_full_name $pin] -> port]} {
-    set matching [lsearch -all -inline -glob [lmap input $clock_pins {get_full_name $input}] */clk$port]
-    if {[llength $matching] == 1} {
-      set clock_pins [get_pins [lindex $matching 0]]
-    }
+  if {$::mode eq "func"} {
+    return [get_name $clock]
   }
-  if {$clock_pins eq ""} {
-    return unclocked
-  }
-  lsort -unique [concat {*}[lmap input $clock_pins {pin_domains $input}]]
+  tree_of [expr {$side eq "launch" ? $pin : [clock_input $cell]}]
 }
 
-proc launch_domains {pin mode} {
-  if {[get_property $pin is_port]} {
-    return [port_domain [get_full_name $pin] $mode]
-  }
-  if {[get_property $pin is_register_clock]} {
-    return [pin_domains $pin]
-  }
-  # tie cells and other sources without a clock launch nothing
-  return {}
+proc center {pin} {
+  set box [[$::block findInst [get_full_name [get_property $pin instance]]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-set absent 0
-set resized 0
-dict for {instance buffer} $buffers {
-  set mode [dict get $buffer mode]
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL"} {
-    dict set buffers $instance pairs {absent}
-    incr absent
-    continue
-  }
-  if {[[$inst getMaster] getName] ne [dict get $buffer master]} {
-    incr resized
-  }
-  dict set buffers $instance area [area_um2 [$inst getMaster]]
-  set cell [get_cells -quiet $instance]
-  if {$cell eq ""} {
-    fail "the timer finds no instance $instance"
-  }
-  set launches {}
-  foreach pin [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -trace_arcs all] {
-    lappend launches {*}[launch_domains $pin $mode]
-  }
-  set captures {}
-  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -trace_arcs all] {
-    lappend captures {*}[capture_domains $pin $mode]
-  }
-  set pairs {}
-  foreach launch [lsort -unique $launches] {
-    foreach capture [lsort -unique $captures] {
-      lappend pairs "$launch>$capture"
-    }
-  }
-  if {$pairs eq ""} {
-    set pairs {untimed}
-  }
-  dict set buffers $instance pairs $pairs
-}
-
-# buffers needed at each corner
-# A pass times the design with the buffers of every earlier pass in place, so the buffers needed
-# at a corner are all those inserted up to and including its last pass. This follows the flow's
-# own order. Timing each buffer again with it bypassed would hang on which buffer of a chain is
-# taken out first. A corner without a pass, and every corner when the records are missing,
-# counts all hold buffers, an upper bound of what it needs.
-set last_pass {}
-for {set index 0} {$index < [llength $passes]} {incr index} {
-  dict set last_pass [lindex $passes $index 1] $index
-}
-set bounds {}
-foreach corner $corners {
-  if {[dict exists $last_pass $corner]} {
-    dict set bounds $corner "the buffers of every pass up to and including its last"
-  } else {
-    dict set bounds $corner "all hold buffers, as no pass ran at this corner"
-  }
-}
-
-proc in_place {buffer corner} {
-  if {![dict exists $::last_pass $corner]} {
-    return 1
-  }
-  expr {[dict get $buffer pass] <= [dict get $::last_pass $corner]}
-}
-
-# tables
-puts "hold buffers from $source"
-if {$absent > 0} {
-  puts "$absent listed buffers are not in the database; they count with their recorded area under the pair absent"
-}
-if {$resized > 0} {
-  puts "$resized listed buffers have another cell now; they count with the area of that cell"
-}
-puts [format "standard-cell area %.1f um2 (fill, tap, decap and macros left out)" $cell_area]
-puts ""
-
-if {[llength $passes] > 0} {
-  puts [format "%-4s %-6s %-13s %8s %10s" pass mode corner buffers area_um2]
-  for {set index 0} {$index < [llength $passes]} {incr index} {
-    set count 0
-    set area 0.0
-    dict for {instance buffer} $buffers {
-      if {[dict get $buffer pass] == $index} {
-        incr count
-        set area [expr {$area + [dict get $buffer area]}]
+# whether the line between two points passes over a box, clipped as by Liang and Barsky
+proc crosses {from to box} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  lassign $box low_x low_y high_x high_y
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set enter 0.0
+  set leave 1.0
+  foreach {p q} [list [expr {-$dx}] [expr {$x0 - $low_x}] $dx [expr {$high_x - $x0}] \
+                      [expr {-$dy}] [expr {$y0 - $low_y}] $dy [expr {$high_y - $y0}]] {
+    if {$p == 0} {
+      if {$q < 0} {
+        return 0
       }
-    }
-    puts [format "%-4d %-6s %-13s %8d %10.1f" [expr {$index + 1}] {*}[lindex $passes $index] $count $area]
-  }
-  puts ""
-}
-
-set failed 0
-set verdicts {}
-puts [format "%-13s %-6s %-26s %8s %10s %7s" corner mode pair buffers area_um2 share]
-foreach corner $corners {
-  set totals [dict create {- all} {0 0.0}]
-  dict for {instance buffer} $buffers {
-    if {![in_place $buffer $corner]} {
       continue
     }
-    set keys [list {- all}]
-    foreach pair [dict get $buffer pairs] {
-      lappend keys [list [dict get $buffer mode] $pair]
+    set t [expr {double($q) / $p}]
+    if {$p < 0} {
+      set enter [expr {max($enter, $t)}]
+    } else {
+      set leave [expr {min($leave, $t)}]
     }
-    foreach key $keys {
-      lassign [expr {[dict exists $totals $key] ? [dict get $totals $key] : {0 0.0}}] count area
-      dict set totals $key [list [incr count] [expr {$area + [dict get $buffer area]}]]
+    if {$enter > $leave} {
+      return 0
     }
   }
-  foreach key [concat [lsort [lrange [dict keys $totals] 1 end]] [list {- all}]] {
-    lassign [dict get $totals $key] count area
-    set share [expr {100.0 * $area / $cell_area}]
-    puts [format "%-13s %-6s %-26s %8d %10.1f %6.2f%%" $corner {*}$key $count $area $share]
-    set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-      set failed 1
-    }
-    lassign $key mode pair
-    set scope [expr {$pair eq "all" ? "all pairs" : $mode eq "-" ? $pair : "$mode $pair"}]
-    lappend verdicts [format "%s hold buffers at %s, %s: %.2f%% of the standard-cell area, target <= %.1f%%" \
-      $verdict $corner $scope $share $limit_pct]
-  }
+  return 1
 }
-puts ""
-foreach corner $corners {
-  puts "hold buffers needed at $corner: [dict get $bounds $corner]"
-}
-puts ""
-puts [join $verdicts \n]
 
-if {$listing ne ""} {
-  file mkdir [file dirname $listing]
-  set out [open $listing w]
-  puts $out [join {instance mode corner master area_um2 pairs} \t]
-  dict for {instance buffer} $buffers {
-    puts $out [join [list $instance [dict get $buffer mode] [dict get $buffer corner] [dict get $buffer master] \
-      [format %.4f [dict get $buffer area]] [join [dict get $buffer pairs] ,]] \t]
+# rows of a path, its pair and in shift a scan link row where the link joins two trees or passes a memory
+proc rows_of {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set launch [domain $start $path launch]
+  set capture [domain $end $path capture]
+  set rows [list [list $launch $capture]]
+  if {$::mode ne "shift" || [get_property $start is_port] || [get_property $end is_port]
+      || [lindex [split [get_full_name $end] /] end] ne "SCD" || "memories" in [list $launch $capture]} {
+    return $rows
   }
-  close $out
+  if {$launch ne $capture} {
+    lappend rows {{scan links} {across trees}}
+  }
+  set from [center $start]
+  set to [center $end]
+  foreach box $::memory_boxes {
+    if {[crosses $from $to $box]} {
+      lappend rows {{scan links} {across memories}}
+      break
+    }
+  }
+  return $rows
 }
-exit $failed
+
+proc note_worst {row slack} {
+  if {![dict exists $::worst $row] || $slack < [dict get $::worst $row]} {
+    dict set ::worst $row $slack
+  }
+}
+
+# every hold endpoint at its worst path
+set sweep [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1]
+if {[llength $sweep] == 0} {
+  fail "$mode at $corner gives no hold paths"
+}
+set worst {}
+set counts {}
+set captures {}
+if {$mode eq "shift"} {
+  dict set counts {{scan links} {across trees}} 0
+  dict set counts {{scan links} {across memories}} 0
+}
+foreach path $sweep {
+  set rows [rows_of $path]
+  foreach row $rows {
+    note_worst $row [get_property $path slack]
+    dict incr counts $row
+  }
+  dict lappend captures [lindex $rows 0 1] [get_property $path endpoint]
+}
+
+# worst slack of each pair over every path, as an endpoint's worst path can lie in another pair
+set launches {}
+foreach cell [all_registers -cells] {
+  if {[is_memory $cell]} {
+    dict lappend launches memories $cell
+  } elseif {$mode eq "func"} {
+    foreach clock [get_property [clock_input $cell] clocks] {
+      dict lappend launches [get_name $clock] $cell
+    }
+  } else {
+    dict lappend launches [tree_of [clock_input $cell]] $cell
+  }
+}
+foreach port [all_inputs] {
+  foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1] {
+    dict lappend launches port:[get_name [get_property $path startpoint_clock]] $port
+  }
+}
+dict for {launch starts} $launches {
+  dict for {capture ends} $captures {
+    foreach path [find_timing_paths -from $starts -to $ends -path_delay min -group_path_count 1] {
+      note_worst [list $launch $capture] [get_property $path slack]
+    }
+  }
+}
+
+# hold paths through each hold buffer, the worst to each endpoint, with the delay of every hold
+# buffer on them from its input pin to its output pin
+set out [open $result.part w]
+puts $out [join [list session $mode $corner] \t]
+puts $out [join [list cells [format %.3f $cell_area]] \t]
+set seen {}
+dict for {instance master} $buffers {
+  set output [get_pins -of_objects [get_cells $instance] -filter "direction == output"]
+  set found 0
+  foreach path [find_timing_paths -through $output -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+    incr found
+    set points [get_property $path points]
+    set pins [lmap point $points {get_full_name [get_property $point pin]}]
+    if {[dict exists $seen $pins]} {
+      continue
+    }
+    set id [dict size $seen]
+    dict set seen $pins $id
+    set delays {}
+    set previous ""
+    foreach point $points {
+      set pin [get_property $point pin]
+      set cell [get_full_name [get_property $pin instance]]
+      if {$previous ne "" && [dict exists $buffers $cell] && [get_property $pin direction] eq "output"} {
+        dict set delays $cell [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+      }
+      set previous $point
+    }
+    set slack [get_property $path slack]
+    foreach row [rows_of $path] {
+      note_worst $row $slack
+      dict for {cell delay} $delays {
+        puts $out [join [list path $id {*}$row [get_full_name [get_property $path endpoint]] [format %.4f $slack] \
+          $cell [format %.4f $delay]] \t]
+      }
+    }
+  }
+  set inst [$block findInst $instance]
+  puts $out [join [list buffer $instance $master [format %.3f [area_um2 [$inst getMaster]]] $found] \t]
+}
+dict for {row count} $counts {
+  if {[dict exists $worst $row]} {
+    set slack [format %.4f [dict get $worst $row]]
+  } else {
+    set slack -
+  }
+  puts $out [join [list row {*}$row $count $slack] \t]
+}
+dict for {row slack} $worst {
+  if {![dict exists $counts $row]} {
+    puts $out [join [list row {*}$row 0 [format %.4f $slack]] \t]
+  }
+}
+close $out
+file rename -force $result.part $result
+puts "hold report: $mode at $corner, parasitics from $spef, [llength $sweep] hold endpoints, [dict size $seen] paths through hold buffers"
