@@ -73,6 +73,111 @@ report_self_check > $out_dir/self_check.txt
 write_netlist -flat -paths $out_dir/swa.v
 write_reference -findings $out_dir/reference.found $out_dir/reference.v
 write_register_record -flat $out_dir/registers.tsv
+
+# names of flattened arrays
+# The sign-off's RTL reader makes each of these arrays one vector, first element in the top bits, where
+# synthesis names a bit by all its indexes. Their registers and output nets are renamed to the vector's
+# bits (partial_i[245] for partial_i[0][0][0]) in the netlist, the record and the equivalence hints, so
+# that they pair with the RTL by name. Every one of them is declared with rising ranges ([0:7]).
+set flattened_arrays {
+  u_cordic.x_in u_cordic.y_in u_cordic.z_in
+  u_farrow.partial_i u_farrow.partial_q u_farrow.branch_i u_farrow.branch_q
+  u_farrow.product_i u_farrow.product_q u_farrow.mu_first u_farrow.mu_second
+}
+set indexed_name {^(.*[^]])((?:\[[0-9]+\])+)$}
+
+# index ranges, from every bit of the record, removed ones too
+set channel [open $out_dir/registers.tsv]
+set record [split [string trimright [read $channel] \n] \n]
+close $channel
+set ranges [dict create]
+foreach line $record {
+  set source [string map {/ .} [lindex [split $line \t] 0]]
+  if {![regexp $indexed_name $source -> array indexes] || $array ni $flattened_arrays} {
+    continue
+  }
+  set indexes [regexp -all -inline {[0-9]+} $indexes]
+  if {![dict exists $ranges $array]} {
+    dict set ranges $array [lmap index $indexes { list $index $index }]
+  }
+  if {[llength $indexes] != [llength [dict get $ranges $array]]} {
+    error "$source has another number of indexes than the other bits of $array"
+  }
+  dict set ranges $array [lmap index $indexes range [dict get $ranges $array] {
+    list [expr {min($index, [lindex $range 0])}] [expr {max($index, [lindex $range 1])}]
+  }]
+}
+foreach array $flattened_arrays {
+  if {![dict exists $ranges $array]} {
+    error "no register of $array is left to rename"
+  }
+}
+
+# vector bit of each register, the last element lowest
+set flat_names [dict create]
+foreach line $record {
+  regsub {\$.*} [lindex [split $line \t] 2] {} name
+  if {![regexp $indexed_name $name -> array indexes] || ![dict exists $ranges $array]} {
+    continue
+  }
+  set indexes [regexp -all -inline {[0-9]+} $indexes]
+  set bit [lindex $indexes end]
+  set stride [expr {[lindex [dict get $ranges $array] end 1] + 1}]
+  for {set level [expr {[llength $indexes] - 2}]} {$level >= 0} {incr level -1} {
+    lassign [lindex [dict get $ranges $array] $level] low high
+    incr bit [expr {($high - [lindex $indexes $level]) * $stride}]
+    set stride [expr {$stride * ($high - $low + 1)}]
+  }
+  dict set flat_names $name $array\[$bit\]
+}
+if {[llength [lsort -unique [dict values $flat_names]]] != [dict size $flat_names]} {
+  error "two registers of the flattened arrays take one name"
+}
+
+# netlist
+set escaped_name "\\\\((?:[join [lmap array $flattened_arrays { string map {. \\.} $array }] |])(?:\\\[\[0-9\]+\\\])+)\[$ \]"
+set input [open $out_dir/swa.v]
+set output [open $out_dir/swa.v.renamed w]
+while {[gets $input line] >= 0} {
+  set places {}
+  foreach {match place} [regexp -all -inline -indices $escaped_name $line] {
+    set places [linsert $places 0 $place]
+  }
+  foreach place $places {
+    set name [string range $line {*}$place]
+    if {[dict exists $flat_names $name]} {
+      set line [string replace $line {*}$place [dict get $flat_names $name]]
+    } elseif {[regexp {^[^[]*\[[0-9]+\]$} $name]} {
+      error "the netlist already has a net or cell $name"
+    }
+  }
+  puts $output $line
+}
+close $input
+close $output
+file rename -force $out_dir/swa.v.renamed $out_dir/swa.v
+
+# record and hints, whose instances are named with . and / between levels
+proc rename_instances {path separator flat_names} {
+  set channel [open $path]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set channel [open $path.renamed w]
+  foreach line $lines {
+    set fields [split $line \t]
+    regexp {^([^$]*)(.*)$} [lindex $fields 2] -> name tag
+    set name [string map [list $separator .] $name]
+    if {[llength $fields] > 2 && [dict exists $flat_names $name]} {
+      lset fields 2 [string map [list . $separator] [dict get $flat_names $name]]$tag
+    }
+    puts $channel [join $fields \t]
+  }
+  close $channel
+  file rename -force $path.renamed $path
+}
+rename_instances $out_dir/registers.tsv . $flat_names
+rename_instances $out_dir/stages/ladder.txt / $flat_names
+
 write_cell_counts -netlist $out_dir/swa.v -top swa $out_dir/cell_counts.txt
 
 # cells by module, each module's own cells without those of modules below it
