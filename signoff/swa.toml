@@ -31,13 +31,6 @@ lef = "build/swa/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["gen_beam*.u_beam_mem.u_sram/addr0", "gen_beam*.u_beam_mem.u_sram/wmask0", "gen_beam*.u_beam_mem.u_sram/addr1", "u_sched_mem.u_sram/addr0", "u_sched_mem.u_sram/wmask0", "u_sched_mem.u_sram/addr1"]
 reason = "the memories' typical view limits these pins to 0.04 ns, which no cell meets; the constraints' 0.5 ns limit holds them, and the memories' setup and hold tables are flat in slew"
 
-# The netlist names each bit of a multi-dimensional register by all its indices (partial_i[0][0][0]),
-# where the RTL reader flattens the array (partial_i[0]), so these registers find no partner here.
-# The equivalence check of the placed netlist (make equiv) proves them.
-[[retimed]]
-registers = ["u_farrow.*", "u_cordic.*"]
-reason = "multi-dimensional registers of the resampler and the CORDIC are named by every index in the netlist and flattened by the RTL reader; the equivalence checker proves them"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
