@@ -132,7 +132,7 @@ picture: $(BUILD_DIR)/place/$(DESIGN_NAME).png
 
 # floorplan and scan targets on the placed design, and on inputs that must fail
 CHECK_FLOORPLAN := scripts/check_floorplan --settings flow/settings.tcl --limits signoff/swa.limits.toml \
-  --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(MACRO_LEFS:%=--lef %)
+  --start-def $(BUILD_DIR)/floorplan/$(DESIGN_NAME).def --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(MACRO_LEFS:%=--lef %)
 BAD_CASES := turned_macro unparsed_line
 
 .PHONY: check-floorplan check-floorplan-cases

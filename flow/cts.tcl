@@ -20,22 +20,45 @@ detailed_placement
 set output_registers [lmap cell [get_fanin -to [get_ports $output_ports] -flat -startpoints_only -only_cells] {
   $block findInst [get_full_name $cell]
 }]
-set between {}
+# Placement repair may leave buffers or inverter pairs between a register and its port buffer. The
+# port buffer takes the register's output directly, and the cells between go once they drive nothing.
 set links 0
+set removed 0
 foreach port [get_ports $output_ports] {
   set buffer [[[[$block findBTerm [get_name $port]] getNet] getFirstOutput] getInst]
   set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
-  while {$driver ni $output_registers && [[$driver getMaster] getName] in $output_path_buffers} {
-    lappend between [$driver getName]
+  set between {}
+  set inverted 0
+  while {$driver ni $output_registers} {
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {$master ni $output_path_buffers} {
+      break
+    }
+    lappend between $driver
     set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
   }
-  if {$driver ni $output_registers} {
-    utl::error FLW 40 "[get_name $port] is not driven by a register through buffers"
+  if {$driver ni $output_registers || $inverted} {
+    utl::error FLW 40 "[get_name $port] is not driven by a register through buffers and inverter pairs"
+  }
+  if {[llength $between] == 0} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[$driver findITerm Q] getNet]
+  foreach cell $between {
+    set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      incr removed
+    }
   }
 }
-if {[llength $between] > 0} {
-  remove_buffers {*}$between
-}
+puts "$removed cells removed between output registers and their port buffers"
 foreach port [get_ports $output_ports] {
   set buffer [[[[$block findBTerm [get_name $port]] getNet] getFirstOutput] getInst]
   $buffer swapMaster [[ord::get_db] findMaster $output_buffer_cell]
@@ -94,6 +117,9 @@ foreach pin [concat $write_clock_pins $output_clock_pins] {
   $pin disconnect
 }
 
+# The pipeline clock gate drives the root of some 7,000 sinks, so it takes the strongest gate.
+[$block findInst $pipeline_gate] swapMaster [[ord::get_db] findMaster $pipeline_gate_cell]
+
 # main trees
 # With both modes loaded the tree builder also sees scan_clk, whose branches end at the three clock
 # muxes. It delays the branches of the shorter trees, so that in shift the crossings between trees
@@ -101,6 +127,24 @@ foreach pin [concat $write_clock_pins $output_clock_pins] {
 # the sign-off's comparison with the RTL finds no partner for a copy.
 build_clock_trees $tree_max_skew $tree_cluster_size
 report_cts
+
+# The tree builder gives a leaf with one memory clock pin a small buffer, which then drives the
+# route round the memory to a pin on its far face (0.36 ns at ss to the schedule memory's read clock).
+set memory_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+    expr {[$iterm getInst] eq $inst ? [continue] : $iterm}
+  }]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    $inst swapMaster [[ord::get_db] findMaster $memory_leaf_cell]
+    incr memory_leaves
+  }
+}
+puts "$memory_leaves leaves of one memory clock pin take $memory_leaf_cell"
+detailed_placement
 
 # mean rising arrival at the slow corner, midway between early and late
 proc mean_arrival {pins} {
@@ -128,42 +172,92 @@ proc add_branch {name net pins x y} {
   return $root
 }
 
-# stages ahead of a branch root until its sinks' mean arrival is nearest the target, then stage
-# cells of other strengths, one stage at a time, to come nearer than a stage's delay allows
-proc delay_branch {name root sinks target} {
+# one stage of the given cell ahead of a branch root, and its removal
+proc add_stage {name root cell} {
   set block [ord::get_db_block]
+  set index 1
+  while {[$block findInst clkbuf_${name}_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_${name}_delay_$index]
+  $stage setLocation {*}[$root getLocation]
+  $stage setPlacementStatus PLACED
+  set stage_net [odb::dbNet_create $block clknet_${name}_delay_$index]
+  $stage_net setSigType CLOCK
+  set root_input [$root findITerm A]
+  set source_net [$root_input getNet]
+  $root_input disconnect
+  [$stage findITerm A] connect $source_net
+  [$stage findITerm X] connect $stage_net
+  $root_input connect $stage_net
+  return $stage
+}
+
+proc remove_stage {stage root} {
+  set root_input [$root findITerm A]
+  set stage_net [$root_input getNet]
+  set source_net [[$stage findITerm A] getNet]
+  $root_input disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+  $root_input connect $source_net
+}
+
+# every stage ahead of a branch root, the nearest to the root first
+proc strip_branch {name root} {
+  set block [ord::get_db_block]
+  set index 1
+  while {[$block findInst clkbuf_${name}_delay_$index] ne "NULL"} {
+    incr index
+  }
+  for {incr index -1} {$index >= 1} {incr index -1} {
+    remove_stage [$block findInst clkbuf_${name}_delay_$index] $root
+  }
+}
+
+# Stages go ahead of a branch root one at a time until no further stage brings the sinks' mean
+# arrival nearer the target. The last stage may be of another strength than the others.
+proc delay_branch {name root sinks target} {
   estimate_parasitics -placement
   set arrival [mean_arrival $sinks]
-  set step $::delay_stage_ns
   set stages {}
-  while {$target - $arrival > $step / 2.0 && [llength $stages] < $::delay_stages_max} {
-    set index [expr {[llength $stages] + 1}]
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_stage_cell] clkbuf_${name}_delay_$index]
-    $stage setLocation {*}[$root getLocation]
-    $stage setPlacementStatus PLACED
-    set stage_net [odb::dbNet_create $block clknet_${name}_delay_$index]
-    $stage_net setSigType CLOCK
-    set root_input [$root findITerm A]
-    set source_net [$root_input getNet]
-    $root_input disconnect
-    [$stage findITerm A] connect $source_net
-    [$stage findITerm X] connect $stage_net
-    $root_input connect $stage_net
-    lappend stages $stage
+  while {[llength $stages] < $::delay_stages_max} {
+    set best [list [expr {abs($arrival - $target)}] ""]
+    set cells [list $::delay_stage_cell]
+    if {$target - $arrival < $::delay_stage_ns && [llength $stages] > 0} {
+      set cells [lsort -unique [concat $::delay_stage_cell $::delay_trim_cells]]
+    }
+    foreach cell $cells {
+      set stage [add_stage $name $root $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $sinks] - $target)}]
+      remove_stage $stage $root
+      if {$error < [lindex $best 0] - 0.001} {
+        set best [list $error $cell]
+      }
+    }
+    if {[lindex $best 1] eq "" || [lindex $best 0] > abs($arrival - $target) - $::delay_trim_ns / 2.0} {
+      break
+    }
+    lappend stages [add_stage $name $root [lindex $best 1]]
     global_connect
     detailed_placement
     estimate_parasitics -placement
-    set previous $arrival
     set arrival [mean_arrival $sinks]
-    set step [expr {$arrival - $previous}]
   }
-  foreach stage $stages {
+
+  # each stage's strength once more, for a step finer than one stage, from the root back
+  # The stage on the trunk stays as it is, because a stronger one loads the trunk and makes every
+  # register of the main tree later.
+  set cells [lsort -unique [concat $::delay_stage_cell $::delay_trim_cells]]
+  foreach stage [lrange [lreverse $stages] 0 end-1] {
     if {abs($arrival - $target) <= $::delay_trim_ns} {
       break
     }
     set best [list [expr {abs($arrival - $target)}] [[$stage getMaster] getName]]
-    foreach cell $::delay_trim_cells {
+    foreach cell $cells {
       $stage swapMaster [[ord::get_db] findMaster $cell]
+      detailed_placement
       estimate_parasitics -placement
       set error [expr {abs([mean_arrival $sinks] - $target)}]
       if {$error < [lindex $best 0]} {
@@ -171,12 +265,15 @@ proc delay_branch {name root sinks target} {
       }
     }
     $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    detailed_placement
     estimate_parasitics -placement
     set arrival [mean_arrival $sinks]
   }
   detailed_placement
-  puts [format "%s: %.3f ns mean arrival at ss after %d delay stages, target %.3f ns" $name $arrival \
-    [llength $stages] $target]
+  estimate_parasitics -placement
+  set arrival [mean_arrival $sinks]
+  puts [format "%s: %.3f ns mean arrival at ss after %d delay stages (%s), target %.3f ns" $name $arrival \
+    [llength $stages] [join [lmap stage $stages {regsub {^sky130_fd_sc_hd__} [[$stage getMaster] getName] {}}] ", "] $target]
   if {abs($arrival - $target) > $::delay_tolerance_ns} {
     utl::error FLW 42 [format "%s ends %.3f ns from its target" $name [expr {$arrival - $target}]]
   }
@@ -210,7 +307,7 @@ set write_root [add_branch write_clock $trunk_net $write_clock_pins {*}[[[$trunk
 global_connect
 detailed_placement
 build_clock_tree_below clknet_write_clock $tree_max_skew
-delay_branch write_clock $write_root [branch_sinks $write_clock_pins] $register_mean
+delay_branch write_clock $write_root [branch_sinks $write_clock_pins] [expr {$register_mean - $write_clock_lead_ns}]
 
 # one leaf for the output registers, fed from the trunk's start beside them at the east edge
 set x 0
@@ -227,6 +324,23 @@ global_connect
 detailed_placement
 delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
   [expr {$register_mean - $output_clock_lead_ns}]
+
+# The branches load the trunk, which makes the main tree later than the mean they were aimed at.
+# Both are built again for the new mean until it stays put.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set new_mean [mean_arrival $register_sinks]
+  puts [format "registers of the main tree: %.3f ns mean arrival at ss with the branches" $new_mean]
+  if {abs($new_mean - $register_mean) <= $delay_tolerance_ns} {
+    break
+  }
+  set register_mean $new_mean
+  strip_branch write_clock $write_root
+  strip_branch output_registers $output_root
+  delay_branch write_clock $write_root [branch_sinks $write_clock_pins] [expr {$register_mean - $write_clock_lead_ns}]
+  delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
+    [expr {$register_mean - $output_clock_lead_ns}]
+}
 set_dont_touch [$output_root getName]
 
 # Later repairs would resize tree buffers to skew clocks on purpose, down to buf_1 on the way to

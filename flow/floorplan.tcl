@@ -82,34 +82,12 @@ for {set beam 0} {$beam < 8} {incr beam} {
   set flip_y [expr {$address_edge ne $address_to}]
   set orient($beam) [lindex {R0 MY MX R180} [expr {2 * $flip_x + $flip_y}]]
 }
-set sched_orient R0
 
-# die: columns at the edges, spine between them, height from the cell area
+# rows of macros from the south, each top edge just above a routing cell boundary
 set beam_width [expr {[$beam_master getWidth] / double($dbu)}]
 set beam_height [expr {[$beam_master getHeight] / double($dbu)}]
 set sched_width [expr {[$sched_master getWidth] / double($dbu)}]
 set sched_height [expr {[$sched_master getHeight] / double($dbu)}]
-set halo_area [expr {8 * ($beam_width + 2 * $macro_halo) * ($beam_height + 2 * $macro_halo) \
-  + ($sched_width + 2 * $macro_halo) * ($sched_height + 2 * $macro_halo)}]
-set stack [expr {2 * $edge_gap + 4 * $beam_height + 2 * $read_channel}]
-# place_macro moves a macro by up to half a track onto the pins' tracks
-set snap_margin 1.0
-set spine [expr {max($spine_min, $sched_width + 2 * ($sched_side_channel + $snap_margin))}]
-set die_width [expr {2 * ($edge_gap + $beam_width) + $spine}]
-set core_height [expr {($placed_area / $target_utilization + $halo_area) / ($die_width - 2 * $core_margin)}]
-set middle_channel [expr {max($middle_channel_min, $core_height + 2 * $core_margin - $stack)}]
-puts [format "the cell area asks for a die of %.1f x %.1f um, the memories and channels for %.1f um of height" \
-  $die_width [expr {$core_height + 2 * $core_margin}] [expr {$stack + $middle_channel_min}]]
-
-# the outline stays as the first synthesis set it
-if {$die_size ne ""} {
-  lassign $die_size die_width die_height
-  set spine [expr {$die_width - 2 * ($edge_gap + $beam_width)}]
-  set middle_channel [expr {$die_height - $stack}]
-  puts "outline fixed at $die_width x $die_height um"
-}
-
-# rows of macros from the south, each top edge just above a routing cell boundary
 proc snap_top {y height pitch offset} {
   set top [expr {round(($y + $height - $offset) / $pitch) * $pitch + $offset}]
   return [expr {round(($top - $height) * 200) / 200.0}]
@@ -120,15 +98,51 @@ for {set slot 0} {$slot < 4} {incr slot} {
   set row_y($slot) [snap_top [expr {$y + [lindex $gaps $slot]}] $beam_height $gcell_pitch $macro_top_offset]
   set y [expr {$row_y($slot) + $beam_height}]
 }
-if {$die_size eq ""} {
-  set die_height [expr {round(($y + $edge_gap) * 200) / 200.0}]
+puts [format "memory rows at %.2f %.2f %.2f %.2f um: edge gap %.2f, read channels %.2f and %.2f, middle channel %.2f um" \
+  $row_y(0) $row_y(1) $row_y(2) $row_y(3) $row_y(0) [expr {$row_y(1) - $row_y(0) - $beam_height}] \
+  [expr {$row_y(3) - $row_y(2) - $beam_height}] [expr {$row_y(2) - $row_y(1) - $beam_height}]]
+
+# die: height from the memories and channels, width from the cell area at the target utilization
+set halo_area [expr {8 * ($beam_width + 2 * $macro_halo) * ($beam_height + 2 * $macro_halo) \
+  + ($sched_width + 2 * $macro_halo) * ($sched_height + 2 * $macro_halo)}]
+set die_height [expr {$y + $edge_gap}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set die_width [expr {($placed_area / $target_utilization + $halo_area) / $core_height + 2 * $core_margin}]
+puts [format "the cell area at %.0f %% asks for a die of %.1f x %.1f um (%.0f um2)" [expr {100 * $target_utilization}] \
+  $die_width $die_height [expr {$die_width * $die_height}]]
+
+# the outline stays as the frozen RTL set it
+if {$die_size ne ""} {
+  lassign $die_size die_width fixed_height
+  if {abs($fixed_height - $die_height) > 0.01} {
+    utl::error FLW 14 "the fixed outline is $fixed_height um high, the memories and channels $die_height um"
+  }
+  set die_height $fixed_height
+  puts "outline fixed at $die_width x $die_height um"
 }
 set die_width [expr {round($die_width * 200) / 200.0}]
-set west_x $edge_gap
-set east_x [expr {$die_width - $edge_gap - $beam_width}]
-set spine_x [expr {$west_x + $beam_width}]
-set sched_x [expr {$spine_x + ($spine - $sched_width) / 2.0}]
-set sched_y [expr {$row_y(3) + $beam_height - $sched_height}]
+set die_height [expr {round($die_height * 200) / 200.0}]
+
+# spine between the columns
+# The schedule memory's write port takes the west side channel to its pins on the north face, beside
+# the epoch ports, while the east one carries the ring ports and the read port's side pins. The
+# memory stands off the spine's centre by the difference. place_macro moves a macro by up to half a
+# track onto the pins' tracks.
+set snap_margin 1.0
+# The columns' faces to the spine lie on routing cell boundaries. A face inside a cell takes most
+# of that cell's vertical tracks, which the spine's edge needs for the routes from the channels.
+set spine_x [expr {floor(($side_gap + $beam_width) / $gcell_pitch) * $gcell_pitch}]
+set east_x [expr {floor(($die_width - $side_gap - $beam_width) / $gcell_pitch) * $gcell_pitch}]
+set west_x [expr {$spine_x - $beam_width}]
+set spine [expr {$east_x - $spine_x}]
+set sched_west_channel [expr {$spine - $sched_width - $sched_east_channel - 2 * $snap_margin}]
+if {min($sched_west_channel, $sched_east_channel) < $min_sched_side_channel} {
+  utl::error FLW 15 [format "the schedule memory leaves side channels of %.1f and %.1f um" \
+    $sched_west_channel $sched_east_channel]
+}
+set middle_channel [expr {$row_y(2) - $row_y(1) - $beam_height}]
+set sched_x [expr {$spine_x + $snap_margin + $sched_west_channel}]
+set sched_y [expr {$row_y(3) + $beam_height - $sched_height - $sched_top_band}]
 
 # outline and rows
 foreach lib [$db getLibs] {
@@ -165,7 +179,7 @@ for {set beam 0} {$beam < 8} {incr beam} {
   set x [expr {$beam < 4 ? $west_x : $east_x}]
   place_memory $beam_inst($beam) $x $row_y([expr {$beam % 4}]) $orient($beam)
 }
-place_memory $sched_inst $sched_x $sched_y $sched_orient
+place_memory $sched_inst $sched_x $sched_y $sched_orientation
 set macros [concat [lmap beam [lsort [array names beam_inst]] {set beam_inst($beam)}] [list $sched_inst]]
 foreach inst $macros {
   $inst setPlacementStatus FIRM
@@ -233,7 +247,7 @@ proc place_edge_pins {names edge layer center} {
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set tracks [expr {$edge in {W E} ? [$grid getGridY] : [$grid getGridX]}]
   set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-  set step [expr {$pitch * $::pin_pitch_tracks}]
+  set step [expr {$pitch * [dict get $::pin_pitch_tracks $edge]}]
   set start [expr {round($center * $dbu) - $step * ([llength $names] - 1) / 2}]
   set position [expr {[lindex $tracks 0] + round(($start - [lindex $tracks 0]) / double($pitch)) * $pitch}]
   foreach name $names {
@@ -281,11 +295,14 @@ foreach lower {0 2 4 6} {
   lassign [microns [$beam_inst([expr {$lower + 1}]) getBBox]] - y2
   create_blockage -soft -region [list $x1 $y1 $x2 $y2]
 }
-lassign [microns [$sched_inst getBBox]] sched_x1 sched_y1 sched_x2
+lassign [microns [$sched_inst getBBox]] sched_x1 sched_y1 sched_x2 sched_y2
 lassign [microns [$beam_inst(3) getBBox]] - - column_x1
 lassign [microns [$beam_inst(7) getBBox]] column_x2
-create_blockage -soft -region [list $column_x1 $sched_y1 $sched_x1 $core_uy]
-create_blockage -soft -region [list $sched_x2 $sched_y1 $column_x2 $core_uy]
+create_blockage -soft -region [list $column_x1 [expr {$sched_y1 - $mouth_depth}] $sched_x1 $core_uy]
+create_blockage -soft -region [list $sched_x2 [expr {$sched_y1 - $mouth_depth}] $column_x2 $core_uy]
+# The epoch and ring port registers stand below the schedule memory, not at their pins, so that
+# only the port nets take the side channels. The input budgets leave several nanoseconds for the wire.
+create_blockage -soft -region [list $sched_x1 $sched_y2 $sched_x2 $core_uy]
 
 # the edge gaps carry the columns' write control routes, so they hold logic only beside the middle channel
 lassign [microns [$beam_inst(1) getBBox]] west_x1 - - channel_y1
@@ -295,6 +312,14 @@ foreach {x1 x2} [list $core_x $west_x1 $east_x2 $core_ux] {
   create_blockage -soft -region [list $x1 $core_y $x2 [expr {$channel_y1 - $gap_logic_reach}]]
   create_blockage -soft -region [list $x1 [expr {$channel_y2 + $gap_logic_reach}] $x2 $core_uy]
 }
+
+# Beyond the port cells, the middle channel beside the columns is kept for the routes of the
+# ingress and output buses and of the write data pins of beams 1, 2, 5 and 6, so the ingress FIFO
+# and the writer go to the spine.
+lassign [microns [$beam_inst(1) getBBox]] - - west_column_x2
+lassign [microns [$beam_inst(5) getBBox]] east_column_x1
+create_blockage -soft -region [list [expr {$core_x + $port_logic_reach}] $channel_y1 $west_column_x2 $channel_y2]
+create_blockage -soft -region [list $east_column_x1 $channel_y1 [expr {$core_ux - $port_logic_reach}] $channel_y2]
 
 # taps, with one at each row end and the rows stopping at the macro halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -341,7 +366,8 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set free_area [expr {$free_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
-puts [format "die %.2f x %.2f um, spine %.1f um, middle channel %.1f um" $die_width $die_height $spine $middle_channel]
+puts [format "die %.2f x %.2f um (%.0f um2), spine %.1f um, schedule memory side channels %.1f and %.1f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $spine $sched_west_channel $sched_east_channel]
 puts [format "core %.0f um2, free of macros and halos %.0f um2" \
   [expr {($core_ux - $core_x) * ($core_uy - $core_y)}] $free_area]
 puts [format "utilization %.1f %% (target %.1f %%)" [expr {100.0 * $placed_area / $free_area}] \

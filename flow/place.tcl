@@ -6,6 +6,52 @@ unset_case_analysis [get_ports scan_in*]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_in*]
 
+# read data buffers of the schedule memory
+# Its read port faces the north edge, and its data pins allow 27.6 fF, about 150 um of wire, so each
+# gets a buffer in the rows above the memory, ahead of the route round it to the spine.
+set sched_inst [$block findInst $sched_memory]
+set sched_top [expr {[[$sched_inst getBBox] yMax] / double($dbu)}]
+set band_y {}
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  if {$row_y >= ($sched_top + $macro_halo) * $dbu && ($band_y eq "" || $row_y < $band_y)} {
+    set band_y $row_y
+    set band_orient [$row getOrient]
+  }
+}
+if {$band_y eq ""} {
+  utl::error FLW 50 "no row above the schedule memory"
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set read_buffers {}
+foreach iterm [$sched_inst getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set box [$iterm getBBox]
+  if {[$box yMax] / double($dbu) < $sched_top - 1.0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $sched_read_buffer -net [$net getName] \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$sched_top + $macro_halo + 1.0}]] \
+    -buffer_name sched_read -net_name sched_read]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient $band_orient
+  $inst setLocation [expr {[$box xCenter] / $site_width * $site_width}] $band_y
+  set_dont_touch $buffer
+  lappend read_buffers $inst
+}
+
+# legal places on the row above the pins, then fixed, so that no later placement step takes them away
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+foreach inst $read_buffers {
+  $inst setPlacementStatus FIRM
+}
+set read_buffers [llength $read_buffers]
+puts "$read_buffers read data buffers above the schedule memory"
+
 # slew, load and fanout repair
 # scan_en is constant in functional mode, which would keep it from its buffer tree, so it is freed
 # for the repair.

@@ -19,8 +19,11 @@ report_clock_slack shift_ss shift_ff
 set_mode func
 
 # repair on the global routes
+# The sign-off's extraction read 0.564 ns of slew on a ring input that these estimates kept under
+# 0.5 ns, so the repair keeps 15% of each slew and load limit in hand.
+set repair_margin 15
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
@@ -29,7 +32,7 @@ record_hold_buffers $results/hold_buffers.tsv {func shift} $before
 # scan_en is constant in both modes, which keeps its long nets from the slew repair, so it is
 # freed for one more pass on the global routes
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement

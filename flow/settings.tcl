@@ -1,21 +1,32 @@
 # floorplan
 set target_utilization 0.46
 set macro_halo 8.0
-set edge_gap 40.0
-set read_channel 60.0
-set middle_channel_min 100.0
-set min_channel 40.0
-set min_edge_gap 30.0
-set sched_side_channel 40.0
-set gap_logic_reach 100.0
-set spine_min 560.0
+set edge_gap 20.0
+set side_gap 22.0
+set read_channel 41.0
+set middle_channel 80.0
+set min_channel 20.0
+set min_edge_gap 18.0
+# Port 0 of the schedule memory (the ring's reads and writes, 70 pins) faces the spine and its read
+# port (34 pins) the north edge, so the smaller group takes the side channels.
+set sched_orientation R0
+set sched_east_channel 30.0
+# The read port's data pins allow 27.6 fF, about 150 um of wire, and the routes go round the memory
+# to the spine. The memory stands this far below the top row, so that rows with their rails are left
+# above it for a buffer at each pin.
+set sched_top_band 25.0
+set min_sched_side_channel 20.0
+set gap_logic_reach 0.0
+set port_logic_reach 100.0
+# the routes out of the side channels beside the schedule memory enter the spine below it
+set mouth_depth 30.0
 set core_margin 5.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
-set die_size {2007.98 1965.90}
+set die_size {1969.0 1863.1}
 
 # pins
-set pin_pitch_tracks 2
+set pin_pitch_tracks {W 1 E 2 N 2 S 2}
 set pin_edges {W {clk_ing rst_ing_n ing_*} E {clk_smp rst_smp_n chn_*} N {epoch_* clk_ring rst_ring_n ring_*} S {scan_*}}
 
 # taps
@@ -44,6 +55,8 @@ set clock_roots {u_clk_mux_smp clk_smp u_pipe_gate clk_smp u_clk_mux_ing clk_ing
 
 # placement
 set place_density 0.65
+set sched_memory u_sched_mem.u_sram
+set sched_read_buffer sky130_fd_sc_hd__buf_4
 # the nitride poly cut of these cells breaks npc.2 beside some neighbours, so they keep a free site on each side
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
@@ -52,11 +65,17 @@ set tree_max_skew 0.3
 set tree_cluster_size 32
 set output_ports {chn_sample[*] chn_beam[*] chn_valid}
 set pipeline_gate u_pipe_gate.u_gate
+set pipeline_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
 set free_memory_clock_count 9
 set output_clock_lead_ns 0.24
+# The nine write clock pins spread about 0.4 ns among themselves, so their mean leads the registers'
+# to keep the latest inside the insertion limit. The writer's paths into them have nanoseconds of setup.
+set write_clock_lead_ns 0.2
+# a leaf that reaches a memory clock pin alone, round the memory's faces
+set memory_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set output_buffer_cell sky130_fd_sc_hd__buf_8
 set output_link_cell sky130_fd_sc_hd__buf_1
 set output_path_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}

@@ -1,3 +1,4 @@
 source flow/settings.tcl
-# the pairs' read channels shrink below the least channel
-set read_channel 20.0
+# the pairs' read channels shrink below the least channel, on an outline left free
+set read_channel 10.0
+set die_size ""
