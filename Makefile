@@ -273,6 +273,8 @@ hold-summary:
 # inputs on which each report must fail with its own message, some made from a good database
 clock_tight_target_RUN := clock-report CLOCK_SETTINGS=tests/cases/clock_tight_target.tcl
 clock_tight_target_ERROR := ^FAIL clk_ring skew at all, func .*target <= 0.001 ns
+unknown_clock_mux_RUN := clock-report FLOW_SETTINGS=tests/cases/unknown_clock_mux.tcl CLOCK_MODES=shift CLOCK_CORNERS=ss_100C_1v60
+unknown_clock_mux_ERROR := ^clock report: no clock mux u_clk_mux_missing.u_mux with one output
 open_memory_clock_INPUT := odb
 open_memory_clock_RUN := clock-report REPORT_DB=$(REPORT_DIR)/cases/open_memory_clock.odb
 open_memory_clock_ERROR := ^clock report: 1 register clock pins get no clock: u_sched_mem.u_sram/clk1
@@ -325,7 +327,7 @@ define report_cases
 endef
 
 clock-report-cases:
-	$(call report_cases,clock_tight_target open_memory_clock)
+	$(call report_cases,clock_tight_target open_memory_clock unknown_clock_mux)
 
 HOLD_CASES := hold_over_budget hold_unparsed hold_no_header hold_repeated_buffer hold_unknown_buffer \
   hold_untimed_buffer hold_no_records hold_no_parasitics hold_bare_parasitics hold_no_memory_view \

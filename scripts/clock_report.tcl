@@ -137,6 +137,44 @@ if {$mode eq "func"} {
   }
 }
 
+# in shift, the functional tree that each sink hangs from, found by walking down from its clock mux
+set sink_tree [dict create]
+if {$mode eq "shift"} {
+  set sink_names [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sink_names [get_full_name $pin] 1
+  }
+  foreach {tree mux} $clock_muxes {
+    set outputs [get_pins -quiet -of_objects [get_cells -quiet $mux] -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+      fail "no clock mux $mux with one output"
+    }
+    set label [string map {clk_ {}} $tree]_tree
+    set pending [list $outputs]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending driver]
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set cell_outputs [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        set passes [expr {[llength $cell_outputs] > 0 && 1 in [lmap out $cell_outputs {sta::is_clock $out}]}]
+        if {[dict exists $sink_names $name] && !$passes} {
+          if {[dict exists $sink_tree $name]} {
+            fail "$name hangs from both the [dict get $sink_tree $name] and the $label"
+          }
+          dict set sink_tree $name $label
+        } elseif {$passes} {
+          lappend pending {*}$cell_outputs
+        }
+      }
+    }
+  }
+}
+
 # arrival at each sink, midway between early and late as sign-off counts clock arrival
 proc summary {arrivals} {
   set sorted [lsort -real $arrivals]
@@ -165,6 +203,12 @@ foreach tree [dict get $trees $mode] {
     dict lappend groups all $arrival
     if {[dict exists $output_flops $name]} {
       dict lappend groups chn_output $arrival
+    }
+    if {$mode eq "shift"} {
+      if {![dict exists $sink_tree $name]} {
+        fail "$name hangs from none of the clock muxes"
+      }
+      dict lappend groups [dict get $sink_tree $name] $arrival
     }
   }
   if {[llength [dict get $groups flops]] == 0} {

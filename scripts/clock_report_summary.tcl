@@ -49,7 +49,7 @@ foreach mode $modes {
 puts [format "%-6s %-9s %-11s %-13s %6s %7s %7s %7s %7s" mode clock sinks corner count min mean max skew]
 foreach mode $modes {
   foreach clock {clk_smp clk_ing clk_ring scan_clk} {
-    foreach sinks {flops memories all chn_output} {
+    foreach sinks {flops memories all chn_output smp_tree ing_tree ring_tree} {
       foreach corner $corners {
         set key [list $mode $corner $clock $sinks]
         if {[dict exists $rows $key]} {
