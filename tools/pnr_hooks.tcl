@@ -24,10 +24,12 @@ proc check_routes {report} {
 }
 
 # setup, hold, slew and load repair on extracted parasitics, routed and extracted again each round;
-# the slew repair takes in the scan enable's nets, which case analysis holds constant
-proc repair_routed {setup_margin hold_margin rules bottom_layer top_layer} {
+# the slew repair takes in the scan enable's nets, which case analysis holds constant, and keeps the
+# given percent of each slew and load limit in hand
+proc repair_routed {setup_margin hold_margin rules bottom_layer top_layer {design_margin 0}} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -design_args [list -case_ports] \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -case_ports -slew_margin $design_margin -cap_margin $design_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
