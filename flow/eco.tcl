@@ -13,10 +13,14 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load viol
 
 # repair rounds on extracted wires, each routed again
 # They run even without a miss above, because that count leaves out the scan enable's constant nets.
+# The sign-off's extraction read up to 2% more slew than this one on long write data nets, so 5% of
+# each slew and load limit is kept in hand.
 remove_fillers
 set before [instance_names]
+set design_margin 5
 repair_routed $eco_setup_margin $eco_hold_margin \
-  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $min_routing_layer $max_routing_layer
+  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $min_routing_layer $max_routing_layer \
+  $design_margin
 
 filler_placement $fill_cells
 global_connect
