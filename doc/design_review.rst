@@ -148,3 +148,68 @@ The clock plan changed after the first routed layouts: the memories' free-clock 
      - medium
      - Built and signed off from a clean checkout.
      - ``runs/signoff_03.rst``, ``runs/signoff_04.rst``
+
+Review of the compact outline
+-----------------------------
+
+The outline at 46%, the halved met4 straps, the schedule memory's read buffers and the re-aimed clock branches changed the plan again. A reader who had no part in them worked the specification's channel, pin, utilization and clock figures through the placed layout, the LEFs, the settings and the clock stage's log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The output lead of 0.24 ns at the clock stage had no run behind it: the log showed 0.365 ns, because the branches were aimed at the mean measured before they loaded the trunk (0.116 ns later after). With the routing growth of earlier runs, port skew would reach about 0.57 ns.
+     - high
+     - The clock stage measures the mean again with both branches in place and builds them anew until it moves by less than 0.04 ns. The stage on the trunk stays a ``clkbuf_4``, and the trim legalizes each trial.
+     - ``runs/outline_02_gcell_faces.rst`` and the sign-off clocks check of ``runs/signoff_05.rst``
+   * - O2
+     - The 46% holds on the core less the macros and their halos (46.4%), not on the rows, which the halos cut: 47.9% of the rows, 48.8% of those left beside the schedule memory. 46% on the rows needs a die of 3.71 mm2, over the area limit.
+     - medium
+     - No change to the outline, which the area limit fixes. The specification gives all three figures, and the floorplan check holds the row figure within 4 points above 46%.
+     - floorplan check of ``make signoff``
+   * - O3
+     - In shift the sample tree reaches 4.3 ns at ss, over the functional 3.5 ns, because ``scan_clk`` enters at the south edge, 1.9 mm from the sample clock's mux.
+     - medium
+     - No change: the insertion limits bound the functional clocks against their port budgets, and no port is timed against ``scan_clk`` at speed. The clock report now gives each tree in shift, and the specification states why ``scan_clk`` has no target.
+     - clock report of ``make signoff``; sign-off hold in shift at every corner
+   * - O4
+     - The scan links out of the channelizer output registers start on a branch that leads the main tree by about 0.36 ns at ss in shift, a hold hazard that the statement "no link crosses a tree" hides.
+     - medium
+     - Stated in the specification's hold section. Sign-off times these links in shift at every corner like every other path.
+     - sign-off hold in shift
+   * - O5
+     - The channel table counted no met1 rails in the rowed channels and no met4 straps in the side gaps, and a fall-back route for beam 7's write data through the east side gap would need 60 of its 57 tracks.
+     - low
+     - Counts taken less the rails and straps, and the fall-back named through the read channel of beams 6 and 7.
+     - global route of ``runs/signoff_05.rst`` (no overflow)
+   * - O6
+     - Pin faces and counts: ``addr1[8:7]`` lie on the south face, and the read port's 34 pins include ``clk1``.
+     - low
+     - Text corrected.
+     - the floorplan check's orientation rule
+   * - O7
+     - The west column's face is 0.53 um inside a routing cell, not on its boundary, and the read channels are placed at 38.4 and 39.1 um for a setting of 41 um.
+     - low
+     - Stated as placed. The macro placement's snap to the pins' tracks moves the column, and the global route closed with it.
+     - global route of ``runs/signoff_05.rst``
+   * - O8
+     - Power-grid pitches were misread (met5 straps every 13.6 um) and met4 was called half of the vertical tracks (36%).
+     - low
+     - Text corrected.
+     - sign-off ``grid`` and ``ir`` checks of ``runs/signoff_05.rst``
+   * - O9
+     - The output budget quoted 0.83 and 0.21 ns where the cited record gives 0.85 and 0.22 ns, the input budgets left out the clock uncertainty, and the macros with halos take 2.624 mm2.
+     - low
+     - Figures corrected: (4.23 - 1.07) / 1.05 = 3.0 ns, input budgets 6.9 and 28.5 ns.
+     - sign-off output setup at ss
+   * - O10
+     - The text said the last chain buffer is trimmed, put ``clk_ing``'s tree in the middle channel and promised per-tree shift figures that the clock stage does not print.
+     - low
+     - Text corrected; the per-tree figures are in the clock report, not in the clock stage's log.
+     - clock report of ``make signoff``

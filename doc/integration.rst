@@ -102,11 +102,11 @@ The checks do not read the GDS, the hold report or the typical model, and they d
 Results
 ~~~~~~~
 
-The checks were run on the views of the layout of run ``route_03_north_rows`` in ``runs/runs.csv``, the fourth attempt on the sample clock's insertion in ``runs/signoff_04.rst``. Its clock-tree settings were not kept, so these figures are those of that layout, not of one built from the current flow. The hand-off took about 20 s, the checks 6 s and the cases 16 s, with four threads.
+The checks ran on the views of the release layout, in ``make signoff`` from a clean checkout of commit 949670a (``runs/signoff_05.rst``).
 
-The abstract check found the macro ``swa`` of 2007.98 um by 1965.90 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 72 ``VPWR`` and 71 ``VGND`` shapes on met5 at each of the west and east edges.
+The abstract check found the macro ``swa`` of 1969.000 um by 1863.100 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 68 ``VPWR`` and 68 ``VGND`` shapes on met5 at each of the west and east edges.
 
-Every constraint session read without a warning and ``check_setup`` printed nothing. The slacks are on the router's extraction, which the SPEF files hold. The ss setup figure is below zero there; ``runs/signoff_04.rst`` records +0.028 ns for this layout on the sign-off's extraction.
+Every constraint session read without a warning, and ``check_setup`` printed nothing. The slacks are on the router's extraction, which the SPEF files hold; the sign-off's own extraction gave +0.107 ns of setup at ss.
 
 .. list-table:: Constraint check, worst slack (ns)
    :header-rows: 1
@@ -119,42 +119,42 @@ Every constraint session read without a warning and ``check_setup`` printed noth
      - at
    * - func
      - ss_100C_1v60
-     - -0.012
-     - ``chn_sample[13]``
-     - 0.474
-     - ``u_slew_ctrl.count_q[29]$_DFF_P_/D``
+     - 0.040
+     - ``chn_sample[14]``
+     - 0.571
+     - ``u_output.slot_q$_DFF_P_/D``
    * - func
      - tt_025C_1v80
-     - 1.949
-     - ``chn_sample[13]``
-     - 0.242
-     - ``gen_beam[2].u_beam_mem.u_sram/din0[4]``
+     - 2.027
+     - ``chn_sample[14]``
+     - 0.255
+     - ``u_state_loop.state[0][328]$_DFF_P_/SCD``
    * - func
      - ff_n40C_1v95
-     - 2.723
-     - ``chn_sample[13]``
-     - 0.122
-     - ``gen_beam[2].u_beam_mem.u_sram/din0[4]``
+     - 2.792
+     - ``chn_sample[14]``
+     - 0.127
+     - ``u_cordic.beam[5][0]$_SDFF_PP0_/SCD``
    * - shift
      - ss_100C_1v60
-     - 20.383
-     - ``u_state_loop.symbol[6][10]$_DFF_P_/D``
-     - 0.255
-     - ``chn_sample[15]``
+     - 20.862
+     - ``u_state_loop.symbol[7][21]$_DFF_P_/D``
+     - 0.270
+     - ``chn_sample[30]``
    * - shift
      - tt_025C_1v80
-     - 21.529
-     - ``u_state_loop.symbol[6][10]$_DFF_P_/D``
-     - 0.118
-     - ``chn_sample[15]``
+     - 21.831
+     - ``u_state_loop.symbol[7][21]$_DFF_P_/D``
+     - 0.104
+     - ``chn_sample[12]``
    * - shift
      - ff_n40C_1v95
-     - 22.029
-     - ``u_state_loop.symbol[6][10]$_DFF_P_/D``
-     - 0.076
-     - ``chn_sample[15]``
+     - 22.229
+     - ``u_state_loop.symbol[7][21]$_DFF_P_/D``
+     - 0.050
+     - ``chn_sample[12]``
 
-The model check compared 632 port checks (158 ports, setup and hold, at two corners). The table gives the largest difference of each interface, model slack minus flat slack. At ``chn_sample[0]`` and ``chn_slot`` the difference was at most 1.6 ps.
+The model check compared 632 port checks (158 ports, setup and hold, at two corners). The table gives the largest difference of each interface, model slack minus flat slack.
 
 .. list-table:: Model check, largest difference (ps)
    :header-rows: 1
@@ -167,28 +167,30 @@ The model check compared 632 port checks (158 ports, setup and hold, at two corn
      - hold at ff
    * - channelizer (``chn_*``)
      - 38
-     - -3.7 (``chn_sample[13]``)
-     - -2.0 (``chn_sample[17]``)
-     - -1.0 (``chn_sample[12]``)
-     - -0.9 (``chn_sample[10]``)
+     - -3.5 (``chn_sample[8]``)
+     - -2.1 (``chn_sample[9]``)
+     - -1.0 (``chn_sample[14]``)
+     - -0.8 (``chn_sample[9]``)
    * - ingress (``ing_*``)
      - 69
-     - -7.6 (``ing_data[9]``)
-     - +6.8 (``ing_data[9]``)
-     - -3.3 (``ing_data[9]``)
-     - +1.7 (``ing_data[9]``)
+     - -1.9 (``ing_data[15]``)
+     - +2.1 (``ing_data[15]``)
+     - -1.0 (``ing_ready``)
+     - +0.8 (``ing_data[15]``)
    * - epoch (``epoch_*``)
      - 33
-     - -1.9 (``epoch_count[0]``)
-     - +2.4 (``epoch_count[0]``)
-     - -1.0 (``epoch_count[0]``)
-     - +0.8 (``epoch_count[0]``)
+     - -0.9 (``epoch_count[23]``)
+     - +1.3 (``epoch_count[21]``)
+     - -0.8 (``epoch_count[21]``)
+     - +0.6 (``epoch_count[21]``)
    * - ring (``ring_*``)
      - 18
-     - -4.3 (``ring_in_data[5]``)
-     - +4.5 (``ring_in_data[5]``)
-     - -1.8 (``ring_in_data[5]``)
-     - +1.1 (``ring_in_data[5]``)
+     - -3.1 (``ring_out_data[2]``)
+     - +0.6 (``ring_in_data[1]``)
+     - -1.1 (``ring_out_data[3]``)
+     - -0.1 (``ring_in_data[0]``)
+
+The faulty views below were made and checked on the views of an earlier layout (run ``route_03_north_rows``); ``make handoff-check-cases`` did not run on the release layout.
 
 .. list-table:: Faulty views of ``make handoff-check-cases``
    :header-rows: 1

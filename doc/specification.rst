@@ -226,18 +226,171 @@ Every flip-flop is a ``sky130_fd_sc_hd__sdfxtp`` scan flop, with the synchronous
 Floorplan
 ---------
 
-The die is a rectangle of 2007.98 by 1965.90 um (aspect 1.02), set by the memories. Its width is two beam memories (683.1 um each), the spine (561.8 um) and a 40 um gap to each edge. Its height is four beam memories (416.54 um each), two read channels of 60 um, the middle channel of 100 um and a 40 um gap to each edge. The beam memories stand in two columns of four, beams 0 to 3 on the west and 4 to 7 on the east, with a vertical spine of about 560 um between them. Port 1 of each memory (address on the east edge, read data on the north edge) faces the spine, so the east column is mirrored about the y axis. Within a column the memories of a pair face their north edges into one channel (the upper memory flipped about the x axis), and the channels between the pairs and at the middle carry the write ports (data on the south edge, control on the west edge). Because the write control pins lie on each memory's outer edge, both columns stand at least 30 um from the die edge.
+The die is 1969.0 by 1863.1 um (3.668 mm2, aspect 1.06). Its height is set by the memories and the channels between them, and its width by the standard-cell area at the starting utilization of 46%. The beam memories stand in two columns of four, beams 0 to 3 on the west and 4 to 7 on the east, with the spine between them. Port 1 of each memory (most address bits and ``csb1`` on the east face, read data, ``clk1`` and two address bits on the north face) faces the spine, so the east column is mirrored about the y axis. Within a column the memories of a pair face their north faces into one read channel (the upper memory flipped about the x axis). The write ports (data, low address bits and mask on the south face, high address bits, ``csb0``, ``web0`` and ``clk0`` on the face away from the spine) look into the middle channel, the north and south edge gaps and the side gaps.
 
-The schedule memory, unturned, sits at the north end of the spine with at least 40 um of channel on each side. The ring node and the slew controller sit south of it. The spine holds the state loop, the resampler and the CORDIC. A horizontal channel across the middle brings ingress from the west edge to the FIFO and the writer, and takes the output port to the east edge. Channels between macros are at least 40 um, and soft blockages keep their mouths free of logic.
+The floorplan script places the memory rows from the south. Each row's top edge lies 0.8 um above a boundary of the router's 6.9 um cells, since tops at 2.5 and 3.6 um above a boundary left overflow in earlier layouts. The columns' faces to the spine are placed on a cell boundary, because a face inside a cell takes most of that cell's vertical tracks. The macro placement then moves each memory onto its pins' tracks, which leaves the west column's face 0.53 um inside the boundary. The channel widths below are those of the placed design. The rows' snap makes the read channels 38.4 and 39.1 um for a setting of 41 um.
 
-Signals route on met1 to met4. The power grid uses met4 and met5, and met5 straps cross the macros to reach their met4 supply pins (``vccd1``, ``vssd1``). The supply pins are met5 straps ending at the west and east edges.
+Channels
+~~~~~~~~
 
-``clk_smp`` enters at the middle of the east edge and runs on a trunk to the spine, where a balanced tree reaches the flops and the memories' read clocks. ``clk_ing``'s tree covers the west half of the middle channel and ``clk_ring``'s the north end of the spine. Two groups of ``clk_smp`` sinks get branches of their own, built after the main tree.
+Every channel is sized by the routes that cross it. Horizontal channels have met1 and met3, which give 3.97 tracks per um after the global router's reserve (10% on each), less two of the eight met1 tracks of each row that carries a rail. Vertical ones have met2 and met4, 2.72 tracks per um after the reserve (20% on met2, 10% on met4), less three tracks for each met4 strap.
 
-* The write clocks of the beam memories lie on the die's outer edges, a millimetre and more from the spine, and the schedule memory's register port lies at the north end. All nine are on the free clock. In one tree these pins set the latency, and every register is padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to within half a buffer delay of the registers' mean.
-* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which brings the registers 0.24 ns ahead of the registers' mean at ss on the clock stage's estimate. The main tree gains about 0.2 ns more than this branch from routing, so at sign-off the lead is about 0.43 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
+.. list-table::
+   :header-rows: 1
 
-The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each.
+   * - channel
+     - width (um)
+     - tracks
+     - carries
+   * - read channels, one per pair
+     - 38.4 and 39.1
+     - 138
+     - the read ports of the two facing memories (``dout1``, ``addr1[1:0]``, ``clk1``): 70 routes, all of which leave at the mouth on the spine
+   * - south and north edge gaps
+     - 19.2 and 19.8
+     - 76
+     - ``din0``, ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]`` of the outer memories: 40 routes a memory, from the spine
+   * - west and east side gaps
+     - 21.2 and 23.1
+     - 52 and 57
+     - write control of the column (10 pins a memory on the outer face): 20 routes on each side of the middle channel
+   * - middle channel
+     - 80.5
+     - 277
+     - on the west, the 71 ingress pins and their routes into the spine, and the write ports of beams 1 and 2 (80 routes) with the column's write control (40); on the east, the 40 channelizer pins, beams 5 and 6 (80) and the control (40)
+   * - west of the schedule memory
+     - 48.3
+     - 128
+     - the 33 epoch routes, the schedule memory's west pins (9), half of its read port (17) and the write data of beam 3 (40)
+   * - east of the schedule memory
+     - 30.4
+     - 82
+     - the 20 ring routes, the schedule memory's east pins (4), half of its read port (17) and the write data of beam 7 (40)
+
+A read channel carries 70 routes along its length, but all of them turn into the spine at its mouth beside the memory's east face, where the spine's own vertical routes pass. At half the width (19 um, about 69 tracks) the mouth would be full. The middle channel needs 48.3 um for the ingress pins at one met3 track each. It is wider because the write ports of four memories and the ingress bus meet at its mouths. The side gaps and edge gaps carry fewer routes than they have tracks, and at least 18 um keeps the rows beside a memory tall enough for taps.
+
+The east channel beside the schedule memory is the fullest, at 81 routes for 82 tracks. Beam 7's write data can also reach the north edge gap through the read channel of beams 6 and 7 and the east side gap, which the router uses where the channel fills.
+
+Soft blockages keep the read channels, the edge gaps, the side gaps beyond the middle channel, and the middle channel more than 100 um from the die edge free of logic, so that the ingress FIFO and the writer are placed in the spine. The rows beside the schedule memory are removed, with their taps, and soft blockages cover the band above it and the channel mouths to 30 um below it. The epoch and ring port registers are therefore placed below the memory, 400 um and more from their pins, which the input budgets of 6.9 and 28.5 ns (after the clock uncertainty) allow.
+
+The starting utilization is the synthesized cells with the area that the scan swap adds, over the core that the macros and their 8 um halos leave free. The cells need 463,176 um2 (``runs/place_02_first.rst``), so 46% asks for 1.007 mm2 of free core, and the nine macros with their halos take 2.624 mm2. With the memory rows at 1863.1 um, that gives a width of 1969.0 um, and the die comes to 3,668,444 um2 against the limit of 3,670,000 um2, with 46.4% of the core less the macros and halos. Rows are lost where the halos cut them, so the same cells fill 47.9% of the rows, and 48.8% once the rows beside the schedule memory are removed. The floorplan check reports the figure on the remaining rows. A die of 46% on the rows would be 3.71 mm2, over the area limit.
+
+The schedule memory sits unturned at the north end of the spine, 48.3 um from the west column and 30.4 um from the east one. Port 0 (the ring's reads and writes, 70 pins on the south face) thus faces the slew controller and the ring node below it, and the read port's 34 pins face the north edge. Mirroring it (MX) would turn the 34 read pins (``clk1`` among them) to the spine and the 70 pins of port 0 to the north. In ``runs/outline_01_compact.rst`` the mirrored memory left its side channels the most crowded places on the die, and the unturned one cleared them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer and pitch
+     - centred on
+   * - west
+     - ``clk_ing``, ``rst_ing_n``, ``ing_*``
+     - 71
+     - met3, one track (0.68 um)
+     - the middle channel
+   * - east
+     - ``clk_smp``, ``rst_smp_n``, ``chn_*``
+     - 40
+     - met3, two tracks
+     - the middle channel
+   * - north
+     - ``epoch_*``
+     - 33
+     - met2, two tracks
+     - the channel west of the schedule memory
+   * - north
+     - ``clk_ring``, ``rst_ring_n``, ``ring_*``
+     - 20
+     - met2, two tracks
+     - the channel east of the schedule memory
+   * - south
+     - ``scan_*``
+     - 35
+     - met2, two tracks
+     - the spine
+
+The west pins use one track each so that they fit the middle channel with room for the routes that pass them. The other edges keep two tracks.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on met1 to met4. The grid has met1 rails on the rows, met4 straps (1.6 um) every 54.4 um with one net every 108.8 um, and met5 straps (1.6 um) every 13.6 um with one net every 27.2 um, which run on over the memories and drop onto their met4 supply pins (``vccd1``, ``vssd1``). The supply pins are the met5 straps' ends at the west and east edges. met4 gives 36% of the spine's vertical tracks. With met4 straps every 27.2 um the global route of the spine's west edge stayed one track over capacity, while the static drop of ``runs/signoff_04.rst`` was 0.25% against 3% (``runs/outline_02_gcell_faces.rst``), so every second met4 strap was removed.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_smp`` enters at the middle of the east edge. Its clock mux stands beside the pin, and the tree builder buffers the trunk to the pipeline clock gate (``sdlclkp_4``) in the spine, below which a balanced tree reaches the pipeline's flops and the memories' read clocks. The free-clock registers hang from the trunk ahead of the gate. ``clk_ing``'s tree covers the ingress FIFO in the spine's west half and the ingress port registers at the west edge, and ``clk_ring``'s the north end of the spine. Two groups of ``clk_smp`` sinks get branches of their own after the main tree:
+
+* The write clocks of the beam memories lie on the die's outer faces, a millimetre and more from the spine, and the schedule memory's register port at the north end. All nine are on the free clock. In one tree these pins would set the latency, and every register would be padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to 0.1 ns before the registers' mean, so that the latest of the nine stays within the insertion limit. The writer's paths into them have nanoseconds of setup slack.
+* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which is aimed 0.24 ns ahead of the registers' mean at ss on the clock stage's estimate. The main tree gains more than this branch from routing, so at sign-off the lead is 0.39 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
+
+The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each, then trims the strength of every buffer but the one on the trunk, from the root back. The branches load the trunk and make the main tree later, so the stage measures the registers' mean again with both branches in place and builds both chains anew for it, until the mean moves by less than 0.04 ns.
+
+.. list-table:: Clock trees on the sign-off's extraction of the release layout (``runs/signoff_05.rst``), midway between early and late arrival (ns)
+   :header-rows: 1
+
+   * - mode
+     - tree
+     - sinks
+     - ss: mean, latest, skew
+     - tt: mean, latest, skew
+     - ff: mean, latest, skew
+   * - func
+     - ``clk_smp``, flops and memory clock pins
+     - 7,988
+     - 3.343, 3.489, 0.539
+     - 1.815, 1.927, 0.349
+     - 1.181, 1.243, 0.199
+   * - func
+     - ``clk_smp``, channelizer output registers
+     - 36
+     - 2.952, 2.953, 0.004
+     - 1.580, 1.581, 0.003
+     - 1.046, 1.046, 0.002
+   * - func
+     - ``clk_ing``
+     - 627
+     - 1.726, 1.735, 0.019
+     - 0.950, 0.960, 0.020
+     - 0.621, 0.629, 0.016
+   * - func
+     - ``clk_ring``
+     - 211
+     - 1.514, 1.530, 0.023
+     - 0.831, 0.844, 0.019
+     - 0.535, 0.544, 0.014
+   * - shift
+     - sample tree
+     - 7,988
+     - 4.613, 4.759, 0.539
+     - 2.517, 2.628, 0.349
+     - 1.633, 1.695, 0.199
+   * - shift
+     - ingress tree
+     - 627
+     - 4.639, 4.648, 0.019
+     - 2.593, 2.602, 0.020
+     - 1.684, 1.691, 0.016
+   * - shift
+     - ring tree
+     - 211
+     - 4.880, 4.896, 0.023
+     - 2.720, 2.733, 0.019
+     - 1.762, 1.771, 0.014
+
+The limits are 3.5 ns of insertion for ``clk_smp`` (3.0 ns at the output registers), 3.0 ns for the other trees and 0.6 ns of skew each. At ss the latest ``clk_smp`` sink is 11 ps inside its limit. The output registers lead the main tree's mean by 0.39 ns, and the sign-off's port skew is 0.401 ns against 0.5 ns. The tree stages' figures are estimates on the clock stage's own parasitics: there the output registers lead by about 0.21 ns, and routing adds about 0.15 ns to the main tree. Paths into the memories rest on their typical-only views, so the memories' own clock-to-data figures are estimates.
+
+In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, so that their mean arrivals in shift come within 0.27 ns of the sample tree's (table above), and sign-off checks hold in shift at every corner on the extracted trees.
+
+Hold
+~~~~
+
+Hold is repaired after the clock trees with a margin of 0.15 ns in the functional mode and 0.05 ns in shift, with 0.05 ns on the global routes and with 0.03 ns on the routed layout, each time at every corner. Shift takes the smaller margin because a hold buffer between an output register and its port buffer costs the functional output budget. The hold report (``runs/reports/hold_report.txt``) gives, for each corner, the share of the standard-cell area that hold buffers take, by mode and by launching and capturing domain, with separate rows for paths into and out of the memories and for scan links across trees or macros. The scan chains stay within one tree, so no link crosses a tree, and the links that run past a memory have rows of their own. Within the sample tree, the links out of the 36 channelizer output registers leave a branch that leads the main tree by the output lead, about 0.4 ns at ss. They are timed by sign-off's hold check in shift like every other path, and the report counts any hold buffer on them under ``clk_smp`` to ``clk_smp``.
 
 Budgets
 -------
@@ -248,7 +401,7 @@ Budgets
    * - budget
      - derivation
    * - channelizer output at ss
-     - 13.333 - 8.7 - 0.4 = 4.23 ns for clock insertion, clock-to-output, buffer and wire, with 5% late derate; with 0.83 ns from clock to output and 0.21 ns for the buf_8 port buffer at ss, both derated (``runs/route_03_clock_branches.rst``), insertion at the output flops is at most (4.23 - 1.04) / 1.05 = 3.0 ns, and the port skew limit puts them at most 0.5 ns ahead of the registers' mean
+     - 13.333 - 8.7 - 0.4 = 4.23 ns for clock insertion, clock-to-output, buffer and wire, with 5% late derate; with 0.85 ns from clock to output and 0.22 ns for the buf_8 port buffer at ss, both derated (``runs/route_03_clock_branches.rst``), insertion at the output flops is at most (4.23 - 1.07) / 1.05 = 3.0 ns, and the port skew limit puts them at most 0.5 ns ahead of the registers' mean
    * - channelizer input at ss
      - 13.333 - 8.7 - 0.4 = 4.23 ns plus the capture flop's insertion
    * - channelizer input hold at ff
@@ -266,9 +419,14 @@ Budgets
 
 The latency budget is 3 + 5 + 5 + 8 + 1 = 22 cycles to the first beam, plus up to 7 for the slot, which is 29 against 32.
 
-The utilization is the standard-cell area over the core area that the macros and their halos leave free. The macros take 2.47 mm2. In the build of ``runs/signoff_04.rst`` the synthesized and scan-swapped cells fill 37.4% of the free rows at the floorplan, and the placed cells with their port and repair buffers 44.1% (0.563 mm2 of 1.277 mm2, by the floorplan check's count), against the 46% that the requirements ask at the start. At 46% the cells would fit a die of 2008 by 1798 um, which cannot hold the two columns of memories and their channels (1966 um), so the starting utilization stays below the target and is listed as open. The cell area is about 0.1 mm2 below the plan's estimate because ``N_TAPS`` is 4.
+In the release layout (``runs/signoff_05.rst``) the synthesized cells with the scan swap fill 48.8% of the floorplan's rows (463,208 um2), and all placed cells 59.0% after placement, by the floorplan check's count. The routed standard cells take 564,620 um2.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that commit. A later change to them needs a reason from a report, a review or a failing test, stated in its commit message. Coverage of lines and branches (at least 90% each) runs in CI from the freeze on.
+
+Release
+-------
+
+Version 1.0 is built from commit 949670a. Later commits change only the sign-off's configuration, the documents and the run records, not the RTL, the constraints or the layout scripts. Its clean-checkout run and the release run are recorded in ``runs/signoff_05.rst``. The design is not signed off: two nets stay up to 9 ps over the slew limit at ss, as ``signoff/pending`` lists.

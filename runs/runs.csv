@@ -17,3 +17,27 @@ signoff_03_0eefa67,final,-0.056,-0.553,,0,,
 route_03_tree_kept,antenna,-0.008,-0.009,0.047,0,,
 signoff_04_813c0eb,final,0.058,0.000,0.070,0,0,560239
 route_03_north_rows,antenna,-0.012,-0.012,0.084,0,,
+outline_01a,route,,,,38,,
+outline_01b,route,,,,29,,
+outline_01c,route,,,,25,,
+outline_01d,route,,,,8,,
+outline_01e,route,,,,9,,
+outline_01f,route,,,,9,,
+outline_01g,route,,,,1,,
+outline_01h,route,,,,3,,
+outline_02a,route,,,,1,,
+outline_02b,route,,,,1,,
+outline_02c,place,,,,2,,
+outline_02d,place,,,,1,,
+outline_02e,place,,,,2,,
+outline_02f,place,,,,3,,
+outline_02g,place,,,,3,,
+outline_02h,route,,,,1,,
+outline_02i,route,,,,1,,
+outline_02j,route,-0.003,-0.003,,0,0,
+outline_02k,final,0.048,,0.054,0,,
+outline_02l,final,0.126,,0.094,0,,
+outline_02m,final,0.107,,0.095,0,,
+outline_02n,final,,,,0,0,
+outline_02o,route,,,,158,,
+signoff_05_949670a,final,0.107,0.000,0.095,0,0,564620
