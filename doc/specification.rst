@@ -271,7 +271,7 @@ A read channel carries 70 routes along its length, but all of them turn into the
 
 The east channel beside the schedule memory is the fullest, at 81 routes for 82 tracks. Beam 7's write data can also reach the north edge gap through the read channel of beams 6 and 7 and the east side gap, which the router uses where the channel fills.
 
-Soft blockages keep the read channels, the edge gaps, the side gaps beyond the middle channel, and the middle channel more than 100 um from the die edge free of logic, so that the ingress FIFO and the writer are placed in the spine. The rows beside the schedule memory are removed, with their taps, and soft blockages cover the band above it and the channel mouths to 30 um below it. The epoch and ring port registers are therefore placed below the memory, 400 um and more from their pins, which the input budgets of 6.9 and 28.5 ns (after the clock uncertainty) allow.
+Soft blockages keep the read channels, the edge gaps, the side gaps beyond the middle channel, and the middle channel more than 100 um from the die edge free of logic, so that the ingress FIFO and the writer are placed in the spine. The rows beside the schedule memory are removed, with their taps, and soft blockages cover the band above it and the channel mouths to 30 um below it. The memory stands 25 um below the top of the memory rows, so that rows with rails remain above it. Its read data pins allow 27.6 fF, about 150 um of wire, while their routes go round the memory to the spine, so each gets a buffer fixed on the row above the pin. Keeping rows and taps in the side channels instead left 158 tracks of overflow (``runs/outline_02_gcell_faces.rst``). The epoch and ring port registers are therefore placed below the memory, 400 um and more from their pins, which the input budgets of 6.9 and 28.5 ns (after the clock uncertainty) allow.
 
 The starting utilization is the synthesized cells with the area that the scan swap adds, over the core that the macros and their 8 um halos leave free. The cells need 463,176 um2 (``runs/place_02_first.rst``), so 46% asks for 1.007 mm2 of free core, and the nine macros with their halos take 2.624 mm2. With the memory rows at 1863.1 um, that gives a width of 1969.0 um, and the die comes to 3,668,444 um2 against the limit of 3,670,000 um2, with 46.4% of the core less the macros and halos. Rows are lost where the halos cut them, so the same cells fill 47.9% of the rows, and 48.8% once the rows beside the schedule memory are removed. The floorplan check reports the figure on the remaining rows. A die of 46% on the rows would be 3.71 mm2, over the area limit.
 
