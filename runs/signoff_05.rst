@@ -118,4 +118,18 @@ Timing through the memories and the IR drop rest on the memories' typical-only v
 Release run
 -----------
 
-``signoff run signoff/swa.toml --release`` ran in the same clone after it was brought to commit be18a3c, which changes only the sign-off's configuration and the pending list, on the layout that ``make signoff`` had built.
+``signoff run signoff/swa.toml --release`` ran in the same clone after it was brought to commit be18a3c, which changes only the sign-off's configuration and the pending list, on the layout that ``make signoff`` had built. It took 27 minutes with ``-j 12``.
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst gen_beam[7].u_beam_mem.u_sram/din0[11] 0.5093 ns
+              (at most 0.5), load_slew38670/A 0.5038 ns (at most 0.5) [open: ...]
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL swa (not signed off): 28 passed; failed: electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed, ``crossings`` among them, and the recorded figures matched (``record``). A release allows no open item, so the listed slew miss fails it. Version 1.0 is this layout, not signed off.
+
+The landing checks (``make ci THREADS=3``) passed on a fresh clone of commit 7d4bbee in 20 minutes: 14 passed, 0 failed.
