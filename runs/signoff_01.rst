@@ -14,11 +14,11 @@ The first full run of ``signoff run signoff/swa.toml`` on the routed layout with
    PASS  bench        18 of 18 items passed, 36 s
    PASS  grid         7 of 7 items passed, 61 s
    FAIL  antenna      0 of 1 items passed, 74 s
-           fail nets: 3 nets break an antenna rule: net28228 on met4 at u_farrow.sum_q[15]$_DFF_P_/D (ratio 3257.86, at most 3203.96), net2971 on met4 at load_slew24886/A (ratio 3412.21, at most 3308.48), net5790 on met4 at u_state_loop.symbol[6][17]$_DFF_P_/D (ratio 3675.07, at most 3486.68); see /var/cache/swa-build/signoff/swa/antenna/antenna.rpt
+           fail nets: 3 nets break an antenna rule: net28228 on met4 at u_farrow.sum_q[15]$_DFF_P_/D (ratio 3257.86, at most 3203.96), net2971 on met4 at load_slew24886/A (ratio 3412.21, at most 3308.48), net5790 on met4 at u_state_loop.symbol[6][17]$_DFF_P_/D (ratio 3675.07, at most 3486.68); see build/signoff/swa/antenna/antenna.rpt
    FAIL  placement    3 of 4 items passed, 80 s
            fail taps: 27.37 um (at most 15), from input24382 at (750.26, 1947.52) to a tap; 117 cells are too far
    FAIL  crossings    9 of 10 items passed, 91 s
-           fail unlisted/func: 2 crossings with no [[crossing]] entry: u_ingress_fifo.storage[2][65] (clk_ing) to scan_out[14] (clk_smp), u_rst_ring.reset_sync_n (clk_ring) to scan_out[15] (clk_smp). Mend the design, or list them (drafts in /var/cache/swa-build/signoff/swa/crossings/unlisted.toml)
+           fail unlisted/func: 2 crossings with no [[crossing]] entry: u_ingress_fifo.storage[2][65] (clk_ing) to scan_out[14] (clk_smp), u_rst_ring.reset_sync_n (clk_ring) to scan_out[15] (clk_smp). Mend the design, or list them (drafts in build/signoff/swa/crossings/unlisted.toml)
    PASS  coverage     3 of 3 items passed, 102 s
    PASS  parasitics   3 of 3 items passed, 130 s
    FAIL  electrical   12 of 19 items passed, 131 s

@@ -14,7 +14,7 @@ The second full run of ``signoff run signoff/swa.toml`` (12 cores) read the layo
    PASS  bench        18 of 18 items passed, 30 s
    PASS  grid         7 of 7 items passed, 36 s
    FAIL  antenna      0 of 1 items passed, 66 s
-           fail nets: 9 nets break an antenna rule: scan_in[10] on met4 at load_slew35312/A (ratio 3887.80, at most 2773.88), gen_beam[2].u_beam_mem._033_ on met3 at gen_beam[2].u_beam_mem.u_sram/csb1 (ratio 4887.73, at most 2773.88), net21133 on met4 at u_state_loop.symbol[2][20]$_DFF_P_/D (ratio 3545.16, at most 3486.68) and 6 more; see /var/cache/swa-build/signoff/swa/antenna/antenna.rpt
+           fail nets: 9 nets break an antenna rule: scan_in[10] on met4 at load_slew35312/A (ratio 3887.80, at most 2773.88), gen_beam[2].u_beam_mem._033_ on met3 at gen_beam[2].u_beam_mem.u_sram/csb1 (ratio 4887.73, at most 2773.88), net21133 on met4 at u_state_loop.symbol[2][20]$_DFF_P_/D (ratio 3545.16, at most 3486.68) and 6 more; see build/signoff/swa/antenna/antenna.rpt
    FAIL  placement    3 of 4 items passed, 71 s
            fail taps: 27.37 um (at most 15), from load_slew24707 at (1259.48, 1942.08) to a tap; 106 cells are too far
    PASS  macros       11 of 11 items passed, 87 s
