@@ -33,6 +33,19 @@ proc repair_routed {setup_margin hold_margin rules bottom_layer top_layer {desig
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
+# an edit session on the routed design, which route_net_edits closes
+proc begin_net_edits {} {
+  follow_edits
+}
+
+# the edited cells placed, their nets routed globally and in detail, and the session closed
+proc route_net_edits {rules bottom_layer top_layer} {
+  set result [follow_edits -detailed -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
+    -extract_args [list -ext_model_file $rules]]
+  global_route -end_incremental
+  puts "edits routed: $result"
+}
+
 # tracks of overflow that a global route leaves, from the total line of its congestion report
 proc global_route_overflow {log} {
   if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $log -> tracks]} {
