@@ -47,7 +47,7 @@ $(foreach macro,$(MACROS),$(foreach corner,$(CORNERS),$(eval $(call macro_lib,$(
 
 # layout stages, each rerun when the content of its inputs changes
 FLOW_INPUTS := $(FLOW_SETTINGS) $(PNR_HOOKS) $(CELL_LEF) flow/load.tcl flow/report.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
-STAGES := floorplan pdn scan_swap global_place scan_stitch place cts repair route eco
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts repair route eco slew
 
 floorplan_INPUT := $(NETLIST)
 pdn_INPUT := $(BUILD_DIR)/floorplan/$(DESIGN_NAME).odb
@@ -59,9 +59,11 @@ cts_INPUT := $(BUILD_DIR)/place/$(DESIGN_NAME).odb
 repair_INPUT := $(BUILD_DIR)/cts/$(DESIGN_NAME).odb
 route_INPUT := $(BUILD_DIR)/repair/$(DESIGN_NAME).odb
 eco_INPUT := $(BUILD_DIR)/route/$(DESIGN_NAME).odb
+slew_INPUT := $(BUILD_DIR)/eco/$(DESIGN_NAME).odb
 
 # from the clock trees on, the shift mode is timed beside the functional one
-$(foreach name,cts repair route eco,$(eval $(name)_FILES := $(SHIFT_SDC_FILE)))
+$(foreach name,cts repair route eco slew,$(eval $(name)_FILES := $(SHIFT_SDC_FILE)))
+slew_FILES += $(BUILD_DIR)/slew/ss_open.spef
 
 define stage
 $(BUILD_DIR)/$(1)/inputs.sha256: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_INPUTS) $$($(1)_FILES) FORCE
@@ -79,6 +81,13 @@ $(1): $(BUILD_DIR)/$(1)/$(DESIGN_NAME).def
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
+# The slew ECO chooses its nets on the open extractor's parasitics at the slow corner, because the
+# place-and-route tool's own extraction read up to 18% less slew than the sign-off's on nets of 900 um and more.
+RC_EXTRACT = timeout 1800 openroad -no_splash -exit -threads $(THREADS)
+$(BUILD_DIR)/slew/ss_open.spef: $(BUILD_DIR)/eco/$(DESIGN_NAME).def flow/extract.tcl $(CELL_LEF) $(MACRO_LEFS)
+	@mkdir -p $(@D)
+	DEF_FILE=$< SPEF_FILE=$@ $(RC_EXTRACT) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+
 # antenna rounds on the routed layout
 # The router's own antenna check passes nets that the full check fails, so OpenROAD's check
 # lists the gate pins, and the router adds diodes beside them and routes again.
@@ -86,16 +95,16 @@ ANTENNA_CHECK = timeout 1800 openroad -no_splash -exit -threads $(THREADS)
 ANTENNA_DIR := $(BUILD_DIR)/antenna
 ANTENNA_ROUNDS := $(shell sed -n 's/^set antenna_rounds //p' $(FLOW_SETTINGS))
 
-$(ANTENNA_DIR)/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN_NAME).odb flow/antenna.tcl flow/antenna_check.tcl $(FLOW_INPUTS) FORCE
+$(ANTENNA_DIR)/inputs.sha256: $(BUILD_DIR)/slew/$(DESIGN_NAME).odb flow/antenna.tcl flow/antenna_check.tcl $(FLOW_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(BUILD_DIR)/eco/$(DESIGN_NAME).odb flow/antenna.tcl flow/antenna_check.tcl $(FLOW_INPUTS) > $@.new
+	@sha256sum $(BUILD_DIR)/slew/$(DESIGN_NAME).odb flow/antenna.tcl flow/antenna_check.tcl $(FLOW_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ANTENNA_DIR)/$(DESIGN_NAME).odb: $(ANTENNA_DIR)/inputs.sha256
 	@test -n "$(ANTENNA_ROUNDS)" || { echo "no antenna_rounds in $(FLOW_SETTINGS)"; exit 1; }
 	rm -rf $(ANTENNA_DIR)/round_*
 	mkdir -p $(ANTENNA_DIR)/round_0
-	cp $(BUILD_DIR)/eco/$(DESIGN_NAME).{odb,def,v} $(BUILD_DIR)/eco/*.spef $(ANTENNA_DIR)/round_0/
+	cp $(BUILD_DIR)/slew/$(DESIGN_NAME).{odb,def,v} $(CORNERS:%=$(BUILD_DIR)/slew/%.spef) $(ANTENNA_DIR)/round_0/
 	@round=0; while :; do \
 	  last=$(ANTENNA_DIR)/round_$$round; \
 	  DEF_FILE=$$last/$(DESIGN_NAME).def ANTENNA_REPORT=$$last/antenna.rpt ANTENNA_PINS=$$last/antenna_pins.tsv \
@@ -338,6 +347,29 @@ hold-report-cases:
 	@rm -f $(HOLD_CASES:%=$(REPORT_DIR)/cases/%.log)
 	$(call report_cases,$(HOLD_CASES))
 
+# slews at the slow corner on the sign-off's parasitics, the pins within 15% of the limit by kind
+SLEW_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics/ss_100C_1v60.spef
+slew-report slew-report-cases: THREADS = 4
+
+.PHONY: slew-report slew-report-cases
+slew-report: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(REPORT_DIR)
+	@REPORT_DB=$(REPORT_DB) SLEW_PARASITICS=$(SLEW_PARASITICS) $(PNR_TCL) scripts/slew_report.tcl \
+	  > $(REPORT_DIR)/slew_report.log 2>&1 \
+	  || { grep '^slew report:' $(REPORT_DIR)/slew_report.log || tail -5 $(REPORT_DIR)/slew_report.log; exit 1; }
+	@grep -q '^slew report: done' $(REPORT_DIR)/slew_report.log
+	@{ echo "slews at ss_100C_1v60 on $(SLEW_PARASITICS)"; \
+	  sed -n '/^pins near the slew limit/,/^slew report: done/p' $(REPORT_DIR)/slew_report.log | sed '$$d'; } \
+	  | tee $(REPORT_DIR)/slew_report.txt
+
+slew_no_parasitics_RUN := slew-report SLEW_PARASITICS=$(REPORT_DIR)/cases/slew_no_parasitics/ss.spef
+slew_no_parasitics_ERROR := ^slew report: cannot read .*/slew_no_parasitics/ss.spef
+slew_bare_parasitics_RUN := slew-report SLEW_PARASITICS=tests/cases/hold_bare_parasitics.spef
+slew_bare_parasitics_ERROR := ^slew report: tests/cases/hold_bare_parasitics.spef holds .* nets, the layout
+
+slew-report-cases:
+	$(call report_cases,slew_no_parasitics slew_bare_parasitics)
+
 # the routed layout and its GDS, the files that sign-off reads
 STREAM_LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(abspath $(MACRO_LEFS))
 STREAM_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
@@ -493,6 +525,7 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	  HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv" \
 	  HOLD_PARASITICS='build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef' \
 	  || failed="$$failed hold-report"; \
+	$(MAKE) slew-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb || failed="$$failed slew-report"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) handoff handoff-check $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
 	$(MAKE) workload-figures || failed="$$failed workload-figures"; \

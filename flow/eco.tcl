@@ -13,8 +13,8 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load viol
 
 # repair rounds on extracted wires, each routed again
 # They run even without a miss above, because that count leaves out the scan enable's constant nets.
-# The sign-off's extraction read up to 2% more slew than this one on long write data nets, so 5% of
-# each slew and load limit is kept in hand.
+# The sign-off's extraction reads more slew than this one on long nets, so 5% of each slew and load
+# limit is kept in hand, and the slew stage mends what is left on the sign-off's extraction.
 remove_fillers
 set before [instance_names]
 set design_margin 5

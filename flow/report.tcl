@@ -214,3 +214,39 @@ proc route_globally {args} {
     utl::error FLW 70 "global routing leaves an overflow of $tracks tracks"
   }
 }
+
+# pins near the slew limit, by the kind of net that feeds them
+proc report_slew_bands {limit} {
+  set bands {0.95 0.90 0.85}
+  set counts [dict create]
+  set listed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew eq "" || $slew < [lindex $bands end] * $limit} {
+        continue
+      }
+      set kind [expr {[[$iterm getNet] getSigType] eq "CLOCK" ? "clock" : \
+        ([[$inst getMaster] isBlock] ? "memory input" : "cell input")}]
+      foreach band $bands {
+        if {$slew >= $band * $limit} {
+          dict incr counts "$kind $band"
+          break
+        }
+      }
+      lappend listed [list $slew [$inst getName]/[[$iterm getMTerm] getName] $kind]
+    }
+  }
+  puts "pins near the slew limit of $limit ns"
+  puts "kind           >=95%  90-95%  85-90%"
+  foreach kind {"cell input" "memory input" "clock"} {
+    puts [format "%-13s %6d %7d %7d" $kind {*}[lmap band $bands {
+      expr {[dict exists $counts "$kind $band"] ? [dict get $counts "$kind $band"] : 0}}]]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $listed] {
+    puts [format "  %.4f ns  %-12s %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+  }
+}
