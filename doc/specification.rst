@@ -392,6 +392,11 @@ Hold
 
 Hold is repaired after the clock trees with a margin of 0.15 ns in the functional mode and 0.05 ns in shift, with 0.05 ns on the global routes and with 0.03 ns on the routed layout, each time at every corner. Shift takes the smaller margin because a hold buffer between an output register and its port buffer costs the functional output budget. The hold report (``runs/reports/hold_report.txt``) gives, for each corner, the share of the standard-cell area that hold buffers take, by mode and by launching and capturing domain, with separate rows for paths into and out of the memories and for scan links across trees or macros. The scan chains stay within one tree, so no link crosses a tree, and the links that run past a memory have rows of their own. Within the sample tree, the links out of the 36 channelizer output registers leave a branch that leads the main tree by the output lead, about 0.4 ns at ss. They are timed by sign-off's hold check in shift like every other path, and the report counts any hold buffer on them under ``clk_smp`` to ``clk_smp``.
 
+Slew
+~~~~
+
+The slew limit is 0.5 ns at every pin. The repair on the routed layout keeps 5% of it in hand on the place-and-route tool's own extraction, which reads less slew than the sign-off's extraction on long nets (0.433 against 0.510 ns on a 940 um write data net of beam 7). A slew stage after the ECO therefore reads the slow corner from the open extractor with the kit's largest rules, as the sign-off extracts, and mends every signal net with a pin over 90% of the limit. A repair buffer that legalization moved far off its route (one on the north edge gap ended in the row column at the west edge, 700 um away) is removed, so that its driver feeds the load. Any other such net gets a buffer at the row site that best halves its route round the memories, which for beam 7's write data is the band above the schedule memory. The stage leaves the clock nets' wires as they are, and it fails if a pin stays over the guard. The slew report (``runs/reports/slew_report.txt``) lists every pin within 15% of the limit on the sign-off's parasitics (``runs/slew_01_stage.rst``).
+
 Budgets
 -------
 
@@ -420,6 +425,13 @@ Budgets
 The latency budget is 3 + 5 + 5 + 8 + 1 = 22 cycles to the first beam, plus up to 7 for the slot, which is 29 against 32.
 
 In the release layout (``runs/signoff_05.rst``) the synthesized cells with the scan swap fill 48.8% of the floorplan's rows (463,208 um2), and all placed cells 59.0% after placement, by the floorplan check's count. The routed standard cells take 564,620 um2.
+
+Equivalence
+-----------
+
+The sign-off compares the final netlist with the RTL in two ways, both with ``scan_en`` held at 0 and the scan outputs left out. Its equivalence check is a full proof. Its comparison with the RTL leaves 842 of 27,000 compare points undecided on the layout of version 1.1 (``runs/signoff_06.rst``), and those rest on 64 random runs of 20,000 cycles, which found no difference. All of them are arithmetic registers: 718 in the resampler (476 bits of the partial sums ``partial_i`` and ``partial_q``, 198 of the products and 44 of the output sums), 93 of the CORDIC stages' inputs and 31 of the state loop's powers of ``mu``. Synthesis builds the products in radix-4 digits and each chain of sums as one adder tree, and it turns the constant-coefficient products into sums and differences of shifted samples. The comparison's own reading of the RTL keeps rows of AND gates and separate adders, so the two share no internal signals above the low bits and the prover stops within its budget. A synthesis setting that favours provable structure recovered 63 of the resampler's points on a floorplan netlist, for 3.8% more cells, and was not adopted.
+
+Shift is outside both proofs. It is covered by the scan shift simulation through every chain of the final netlist and by setup and hold in the ``shift`` mode. Capture in test mode has no test.
 
 RTL freeze
 ----------
