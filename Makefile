@@ -261,15 +261,24 @@ clock-report: $(MACRO_LEFS) $(MACRO_LIBS)
 	done; done
 	tclsh scripts/clock_report_summary.tcl $(REPORT_DIR)/clock $(CLOCK_SETTINGS) | tee $(REPORT_DIR)/clock_report.txt
 
+# The hold report times in OpenROAD, as sign-off does, from a DEF of the database. The place-and-route
+# tool's timer takes the late clock at an output's reference pin for hold, sign-off's the early one.
+HOLD_TIMER = timeout 1800 openroad -no_splash -exit -threads $(THREADS)
+
 hold-report: $(MACRO_LEFS) $(MACRO_LIBS)
 	@test -f $(REPORT_DB) || { echo "hold-report: no database $(REPORT_DB)"; exit 1; }
 	@rm -rf $(REPORT_DIR)/hold
 	@mkdir -p $(REPORT_DIR)/hold
+	@echo 'read_db $$::env(REPORT_DB); write_def $$::env(HOLD_LAYOUT)' > $(REPORT_DIR)/hold/layout.tcl
+	@REPORT_DB=$(REPORT_DB) HOLD_LAYOUT=$(REPORT_DIR)/hold/layout.def $(PNR_TCL) $(REPORT_DIR)/hold/layout.tcl \
+	  > $(REPORT_DIR)/hold/layout.log 2>&1 \
+	  || { echo "hold report: no DEF written of $(REPORT_DB), see $(REPORT_DIR)/hold/layout.log"; exit 1; }
 	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  name=$(REPORT_DIR)/hold/$${mode}_$$corner; \
-	  REPORT_DB=$(REPORT_DB) HOLD_BUFFERS='$(HOLD_BUFFERS)' HOLD_MODE=$$mode HOLD_CORNER=$$corner \
-	    HOLD_PARASITICS='$(HOLD_PARASITICS)' HOLD_CONSTRAINTS=$(HOLD_CONSTRAINTS) HOLD_PATHS=$$name.tsv \
-	    $(PNR_TCL) scripts/hold_report.tcl > $$name.log 2>&1 \
+	  REPORT_DB=$(REPORT_DB) HOLD_LAYOUT=$(REPORT_DIR)/hold/layout.def HOLD_BUFFERS='$(HOLD_BUFFERS)' \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_PARASITICS='$(HOLD_PARASITICS)' \
+	    HOLD_CONSTRAINTS=$(HOLD_CONSTRAINTS) HOLD_PATHS=$$name.tsv \
+	    $(HOLD_TIMER) scripts/hold_report.tcl > $$name.log 2>&1 \
 	    || echo "hold report: $$mode at $$corner stopped, see $$name.log"; \
 	  grep '^hold report:' $$name.log || true; \
 	done; done
@@ -318,6 +327,12 @@ hold_unparsed_result_RUN := hold-summary HOLD_SESSIONS=tests/cases/hold_unparsed
 hold_unparsed_result_ERROR := ^hold report: tests/cases/hold_unparsed_result/func_ss_100C_1v60.tsv:3 cannot be read
 hold_no_result_RUN := hold-summary HOLD_SESSIONS=$(REPORT_DIR)/cases/hold_no_result/hold
 hold_no_result_ERROR := ^hold report: no result for func at ss_100C_1v60
+hold_negative_slack_RUN := hold-summary HOLD_SESSIONS=tests/cases/hold_negative_slack
+hold_negative_slack_ERROR := ^FAIL hold slack at ff_n40C_1v95, shift clk_smp -> port:scan_clk: -0.012 ns
+hold_linked_trees_RUN := hold-summary HOLD_SESSIONS=tests/cases/hold_linked_trees
+hold_linked_trees_ERROR := ^FAIL scan links across trees at tt_025C_1v80: 1 endpoints
+hold_split_tree_RUN := hold-report FLOW_SETTINGS=tests/cases/hold_split_tree.tcl
+hold_split_tree_ERROR := ^FAIL scan links across trees at ss_100C_1v60: [1-9][0-9]* endpoints
 
 define report_cases
 	@mkdir -p $(REPORT_DIR)/cases
@@ -340,7 +355,8 @@ clock-report-cases:
 
 HOLD_CASES := hold_over_budget hold_unparsed hold_no_header hold_repeated_buffer hold_unknown_buffer \
   hold_untimed_buffer hold_no_records hold_no_parasitics hold_bare_parasitics hold_no_memory_view \
-  hold_open_flop_clock hold_no_tree_roots hold_no_clocks hold_unparsed_result hold_no_result
+  hold_open_flop_clock hold_no_tree_roots hold_no_clocks hold_unparsed_result hold_no_result \
+  hold_negative_slack hold_linked_trees hold_split_tree
 
 # the case logs are appended to, so old ones go first
 hold-report-cases:

@@ -6,6 +6,7 @@ proc fail {message} {
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
 set database $::env(REPORT_DB)
+set layout $::env(HOLD_LAYOUT)
 set result $::env(HOLD_PATHS)
 set records [expr {[info exists ::env(HOLD_BUFFERS)] ? [string trim $::env(HOLD_BUFFERS)] : ""}]
 if {$records eq ""} {
@@ -24,7 +25,7 @@ set sdc $constraints/$mode.sdc
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set macro_libs [lsearch -all -inline $::env(MACRO_LIBS) *_$corner_tag.lib]
-foreach file [list $database $sdc $spef $::env(FLOW_SETTINGS) $cell_lib {*}$::env(MACRO_LEFS) {*}$macro_libs {*}$records] {
+foreach file [list $layout $sdc $spef $::env(FLOW_SETTINGS) $cell_lib {*}$::env(MACRO_LEFS) {*}$macro_libs {*}$records] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -38,7 +39,7 @@ read_liberty $cell_lib
 foreach lib $macro_libs {
   read_liberty $lib
 }
-read_db $database
+read_def $layout
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -95,14 +96,16 @@ foreach file $records {
   close $in
 }
 dict for {instance line} $buffers {
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL" || [get_cells -quiet $instance] eq ""} {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq ""} {
     fail "$line names $instance, which the timer does not find in $database"
   }
-  dict set buffers $instance [[$inst getMaster] getName]
+  dict set buffers $instance [[[sta::sta_to_db_inst $cell] getMaster] getName]
 }
 
-# parasitics
+# parasitics and constraints in the sign-off's order
+# The SPEF goes in ahead of the constraints, so that each port's reference pin is chosen on the
+# extracted tree, and again after them, because the timer keeps the reduced nets of the first read.
 # A SPEF of another layout still reads, so the nets on both sides of every hold buffer must be annotated.
 read_spef $spef
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -128,11 +131,21 @@ if {[llength $bare] > 0} {
   fail "$spef leaves the nets of [llength $bare] hold buffers without parasitics: [join [lrange $bare 0 4] {, }]"
 }
 
-# constraints of the mode, with port budgets from the built tree
-set ::env(SIGNOFF_CORNER) $corner
+set roles {ss slow tt typical ff fast}
+foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get $roles $corner_tag] SIGNOFF_MODE $mode] {
+  set ::$name $value
+  set ::env($name) $value
+}
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+source $sdc
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef $spef
 
 # domains
 # In shift scan_clk drives every tree, so a register belongs to the tree of the clock mux behind it,
@@ -151,7 +164,7 @@ foreach inst [$block getInsts] {
 }
 
 proc is_memory {cell} {
-  [[$::block findInst [get_full_name $cell]] getMaster] isBlock
+  [[sta::sta_to_db_inst $cell] getMaster] isBlock
 }
 
 proc clock_input {cell} {
@@ -167,33 +180,44 @@ proc clock_input {cell} {
   return [lindex $inputs 0]
 }
 
+# Trees are kept by net, because listing the pins of a net is slow in the timer.
 set trees {}
 proc tree_of {pin} {
   set start [get_full_name $pin]
-  if {[dict exists $::trees $start]} {
-    return [dict get $::trees $start]
-  }
+  set passed {}
   for {set step 0} {$step < 64} {incr step} {
-    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $::trees $name]} {
+      set tree [dict get $::trees $name]
+      break
+    }
+    lappend passed $name
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} {
       break
     }
-    set cell [get_property [lindex $drivers 0] instance]
+    set cell [get_cells -of_objects [lindex $drivers 0]]
     if {[dict exists $::tree_roots [get_full_name $cell]]} {
-      dict set ::trees $start [dict get $::tree_roots [get_full_name $cell]]
-      return [dict get $::trees $start]
+      set tree [dict get $::tree_roots [get_full_name $cell]]
+      break
     }
     set pin [clock_input $cell]
+  }
+  if {[info exists tree]} {
+    foreach name $passed {
+      dict set ::trees $name $tree
+    }
+    return $tree
   }
   fail "the clock of $start reaches no tree root"
 }
 
-proc domain {pin path side} {
-  set clock [get_property $path [expr {$side eq "launch" ? "startpoint_clock" : "endpoint_clock"}]]
+proc domain {pin clock side} {
   if {[get_property $pin is_port]} {
     return port:[get_name $clock]
   }
-  set cell [get_property $pin instance]
+  set cell [get_cells -of_objects $pin]
   if {[is_memory $cell]} {
     return memories
   }
@@ -204,7 +228,7 @@ proc domain {pin path side} {
 }
 
 proc center {pin} {
-  set box [[$::block findInst [get_full_name [get_property $pin instance]]] getBBox]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
@@ -238,12 +262,20 @@ proc crosses {from to box} {
   return 1
 }
 
+# The timer frees found paths once it updates clocks, which the domains below ask for, so each path
+# is read into a record first.
+proc records_of {paths} {
+  lmap path $paths {
+    list [get_property $path startpoint] [get_property $path endpoint] [get_property $path startpoint_clock] \
+      [get_property $path endpoint_clock] [get_property $path slack]
+  }
+}
+
 # rows of a path, its pair and in shift a scan link row where the link joins two trees or passes a memory
-proc rows_of {path} {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  set launch [domain $start $path launch]
-  set capture [domain $end $path capture]
+proc rows_of {record} {
+  lassign $record start end start_clock end_clock
+  set launch [domain $start $start_clock launch]
+  set capture [domain $end $end_clock capture]
   set rows [list [list $launch $capture]]
   if {$::mode ne "shift" || [get_property $start is_port] || [get_property $end is_port]
       || [lindex [split [get_full_name $end] /] end] ne "SCD" || "memories" in [list $launch $capture]} {
@@ -281,13 +313,13 @@ if {$mode eq "shift"} {
   dict set counts {{scan links} {across trees}} 0
   dict set counts {{scan links} {across memories}} 0
 }
-foreach path $sweep {
-  set rows [rows_of $path]
+foreach record [records_of $sweep] {
+  set rows [rows_of $record]
   foreach row $rows {
-    note_worst $row [get_property $path slack]
+    note_worst $row [lindex $record 4]
     dict incr counts $row
   }
-  dict lappend captures [lindex $rows 0 1] [get_property $path endpoint]
+  dict lappend captures [lindex $rows 0 1] [lindex $record 1]
 }
 
 # worst slack of each pair over every path, as an endpoint's worst path can lie in another pair
@@ -325,10 +357,13 @@ set seen {}
 dict for {instance master} $buffers {
   set output [get_pins -of_objects [get_cells $instance] -filter "direction == output"]
   set found 0
-  foreach path [find_timing_paths -through $output -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+  set paths [find_timing_paths -through $output -path_delay min -group_path_count 10000000 -endpoint_path_count 1]
+  set walks [lmap path $paths {
+    lmap point [get_property $path points] {list [get_property $point pin] [get_property $point arrival]}
+  }]
+  foreach record [records_of $paths] walk $walks {
     incr found
-    set points [get_property $path points]
-    set pins [lmap point $points {get_full_name [get_property $point pin]}]
+    set pins [lmap point $walk {get_full_name [lindex $point 0]}]
     if {[dict exists $seen $pins]} {
       continue
     }
@@ -336,24 +371,24 @@ dict for {instance master} $buffers {
     dict set seen $pins $id
     set delays {}
     set previous ""
-    foreach point $points {
-      set pin [get_property $point pin]
-      set cell [get_full_name [get_property $pin instance]]
+    foreach point $walk {
+      lassign $point pin arrival
+      set cell [get_full_name [get_cells -of_objects $pin]]
       if {$previous ne "" && [dict exists $buffers $cell] && [get_property $pin direction] eq "output"} {
-        dict set delays $cell [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        dict set delays $cell [expr {$arrival - $previous}]
       }
-      set previous $point
+      set previous $arrival
     }
-    set slack [get_property $path slack]
-    foreach row [rows_of $path] {
+    set slack [lindex $record 4]
+    foreach row [rows_of $record] {
       note_worst $row $slack
       dict for {cell delay} $delays {
-        puts $out [join [list path $id {*}$row [get_full_name [get_property $path endpoint]] [format %.4f $slack] \
+        puts $out [join [list path $id {*}$row [get_full_name [lindex $record 1]] [format %.4f $slack] \
           $cell [format %.4f $delay]] \t]
       }
     }
   }
-  set inst [$block findInst $instance]
+  set inst [sta::sta_to_db_inst [get_cells $instance]]
   puts $out [join [list buffer $instance $master [format %.3f [area_um2 [$inst getMaster]]] $found] \t]
 }
 dict for {row count} $counts {

@@ -118,6 +118,12 @@ puts "Buffers count alike whatever pass inserted them, so each corner's figure r
 puts "In shift a register belongs to the tree of the clock mux behind it. The scan link rows hold the links"
 puts "between two trees and those whose straight line passes over a memory, which count in their pair too."
 puts "Endpoints are those whose worst hold path lies in the row, and paths are those through hold buffers."
+puts "The other shift pairs between two trees are the func crossings, timed in shift because scan_clk"
+puts "drives every tree. Each ends at a scan flop's functional data pin (D), the first flop of a synchronizer"
+puts "or a register that takes held FIFO or ring data, and none at a clock gate's enable or a scan input."
+puts "With scan_en at 1 every scan flop captures its scan input, so these pins are never captured in shift,"
+puts "and func cuts their hold checks. A hold buffer needed by them alone serves no mode."
+puts "Each session times in the sign-off's timer, with the SPEF read before and after the constraints."
 puts [format "standard-cell area %.1f um2 (fill, tap, decap and macros left out), %d hold buffers, %.1f um2 or %.2f%%" \
   $cell_area [dict size $buffers] [area_of [dict keys $buffers]] [share [area_of [dict keys $buffers]]]]
 puts ""
@@ -159,6 +165,30 @@ set share [dict get $totals $checked_corner]
 set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
 puts [format "%s hold buffers at %s, all pairs: %.2f%% of the standard-cell area, target <= %s%%" \
   $verdict $checked_corner $share $limit_pct]
+set misses 0
+set links 0
+foreach corner $corners {
+  dict for {key value} [dict get $rows $corner] {
+    lassign $value count slack
+    if {$slack ne "-" && $slack < 0} {
+      puts [format "FAIL hold slack at %s, %s %s -> %s: %.3f ns, at least 0" $corner {*}$key $slack]
+      incr misses
+    }
+    if {[lrange $key 1 2] eq {{scan links} {across trees}} && $count > 0} {
+      puts "FAIL scan links across trees at $corner: $count endpoints, the chains must stay within one tree"
+      incr links
+    }
+  }
+}
+if {$misses == 0} {
+  puts "PASS hold slack, every row: at least 0 ns"
+}
+if {$links == 0} {
+  puts "PASS scan links across trees: none"
+}
+if {$misses > 0 || $links > 0} {
+  set verdict FAIL
+}
 
 # listing of every hold buffer on every path
 file mkdir [file dirname $listing]
