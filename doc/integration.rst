@@ -26,7 +26,7 @@ In shift mode (``scan_mode`` and ``scan_en`` high) ``scan_clk`` drives all three
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
+The views of version 1.1 come from the layout built from commit 6975631, whose clean-checkout sign-off and release run are in ``runs/signoff_06.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ The checks do not read the GDS, the hold report or the typical model, and they d
 Results
 ~~~~~~~
 
-The checks ran on the views of the release layout, in ``make signoff`` from a clean checkout of commit 949670a (``runs/signoff_05.rst``).
+The checks ran on the views of the layout of version 1.1, in ``make signoff`` from a clean checkout of commit 6975631, and again by ``make handoff-check`` after the release run on the same build (``runs/signoff_06.rst``). Both gave the figures below.
 
 The abstract check found the macro ``swa`` of 1969.000 um by 1863.100 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 68 ``VPWR`` and 68 ``VGND`` shapes on met5 at each of the west and east edges.
 
@@ -190,7 +190,7 @@ The model check compared 632 port checks (158 ports, setup and hold, at two corn
      - -1.1 (``ring_out_data[3]``)
      - -0.1 (``ring_in_data[0]``)
 
-The faulty views below were made and checked on the views of an earlier layout (run ``route_03_north_rows``); ``make handoff-check-cases`` did not run on the release layout.
+The faulty views below were made from the views of the layout of version 1.1 and checked by ``make handoff-check-cases`` on the same build.
 
 .. list-table:: Faulty views of ``make handoff-check-cases``
    :header-rows: 1
@@ -200,10 +200,10 @@ The faulty views below were made and checked on the views of an earlier layout (
      - first failing line
    * - ``handoff_pin_off_edge``
      - ``chn_beam[0]`` moved 2 um in from the east edge in ``swa.lef``
-     - ``lef check: chn_beam[0] at (2005.180 958.990) is not on one die edge``
+     - ``lef check: chn_beam[0] at (1966.200 907.310) is not on one die edge``
    * - ``handoff_unmatched_port``
      - the load of ``chn_valid`` set on ``chn_valid_q`` in ``swa_func.sdc``
-     - ``sdc check: [WARNING STA-0366] port 'chn_valid_q' not found.``
+     - ``sdc check: [WARNING STA-0366] port 'chn_valid_q' not found. Near it: chn_valid.``
    * - ``handoff_changed_arc``
      - both clock-to-output rise tables of ``chn_sample[0]`` 20 ps longer in ``swa_ss_100C_1v60.lib``
-     - ``model check: ss_100C_1v60 chn_sample[0] setup: model slack 0.0362 ns, flat 0.0588 ns, -22.6 ps``
+     - ``model check: ss_100C_1v60 chn_sample[0] setup: model slack 0.0345 ns, flat 0.0572 ns, -22.7 ps``

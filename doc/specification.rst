@@ -331,7 +331,7 @@ Clock trees
 
 The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each, then trims the strength of every buffer but the one on the trunk, from the root back. The branches load the trunk and make the main tree later, so the stage measures the registers' mean again with both branches in place and builds both chains anew for it, until the mean moves by less than 0.04 ns.
 
-.. list-table:: Clock trees on the sign-off's extraction of the release layout (``runs/signoff_05.rst``), midway between early and late arrival (ns)
+.. list-table:: Clock trees on the sign-off's extraction of the release layout (``runs/signoff_06.rst``), midway between early and late arrival (ns)
    :header-rows: 1
 
    * - mode
@@ -438,12 +438,12 @@ Budgets
 
 The latency budget is 3 + 5 + 5 + 8 + 1 = 22 cycles to the first beam, plus up to 7 for the slot, which is 29 against 32.
 
-In the release layout (``runs/signoff_05.rst``) the synthesized cells with the scan swap fill 48.8% of the floorplan's rows (463,208 um2), and all placed cells 59.0% after placement, by the floorplan check's count. The routed standard cells take 564,620 um2.
+In the release layout (``runs/signoff_06.rst``) the synthesized cells with the scan swap fill 48.8% of the floorplan's rows (463,208 um2), and all placed cells 59.0% after placement, by the floorplan check's count. The routed standard cells take 564,635 um2.
 
 Equivalence
 -----------
 
-The sign-off compares the final netlist with the RTL in two ways, both with ``scan_en`` held at 0 and the scan outputs left out. Its equivalence check is a full proof. Its comparison with the RTL leaves 842 of 27,000 compare points undecided on the layout of version 1.1 (``runs/signoff_06.rst``), and those rest on 64 random runs of 20,000 cycles, which found no difference. All of them are arithmetic registers: 718 in the resampler (476 bits of the partial sums ``partial_i`` and ``partial_q``, 198 of the products and 44 of the output sums), 93 of the CORDIC stages' inputs and 31 of the state loop's powers of ``mu``. Synthesis builds the products in radix-4 digits and each chain of sums as one adder tree, and it turns the constant-coefficient products into sums and differences of shifted samples. The comparison's own reading of the RTL keeps rows of AND gates and separate adders, so the two share no internal signals above the low bits and the prover stops within its budget. A synthesis setting that favours provable structure recovered 63 of the resampler's points on a floorplan netlist, for 3.8% more cells, and was not adopted.
+The sign-off compares the final netlist with the RTL in two ways, both with ``scan_en`` held at 0 and the scan outputs left out. Its equivalence check is a full proof. Its comparison with the RTL leaves 842 of 27,000 compare points undecided on the layout of version 1.1 (``runs/signoff_06.rst``), and those rest on 20,000 random cycles of simulation, which found no difference. All of them are arithmetic registers: 718 in the resampler (476 bits of the partial sums ``partial_i`` and ``partial_q``, 198 of the products and 44 of the output sums), 93 of the CORDIC stages' inputs and 31 of the state loop's powers of ``mu``. Synthesis builds the products in radix-4 digits and each chain of sums as one adder tree, and it turns the constant-coefficient products into sums and differences of shifted samples. The comparison's own reading of the RTL keeps rows of AND gates and separate adders, so the two share no internal signals above the low bits and the prover stops within its budget. A synthesis setting that favours provable structure recovered 63 of the resampler's points on a floorplan netlist, for 3.8% more cells, and was not adopted.
 
 Shift is outside both proofs. It is covered by the scan shift simulation through every chain of the final netlist and by setup and hold in the ``shift`` mode. Capture in test mode has no test.
 
@@ -455,4 +455,6 @@ The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that com
 Release
 -------
 
-Version 1.0 is built from commit 949670a. Later commits change only the sign-off's configuration, the documents and the run records, not the RTL, the constraints or the layout scripts. Its clean-checkout run and the release run are recorded in ``runs/signoff_05.rst``. The design is not signed off: two nets stay up to 9 ps over the slew limit at ss, as ``signoff/pending`` lists.
+Version 1.1 is built from commit 6975631 and is signed off. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. Later commits change only the documents and the run records.
+
+Version 1.0 was built from commit 949670a and released without sign-off, with two nets up to 9 ps over the slew limit at ss (``runs/signoff_05.rst``). Version 1.1 keeps its RTL, constraints and layout up to the ECO stage, and adds the slew stage.

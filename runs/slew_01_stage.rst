@@ -1,5 +1,5 @@
 Slew stage on the routed layout
-==============================
+===============================
 
 The clean-checkout sign-off of 949670a (``signoff_05.rst``) failed ``electrical`` on two pins at ss, in both modes. Both nets were read on the sign-off's parasitics of that layout, loaded into the place-and-route tool's timer, which gave the sign-off's slews to within 0.5 ps.
 

@@ -72,7 +72,7 @@ final,activity,errors,0
 power,,annotated_pct,100
 power,,annotated_floor_pct,95
 power,,pins,195995
-power,,power_mw,130.147
+power,,power_mw,130.144
 power,,power_run,test=workload
 power,,power_mode,func
 power,,power_corner,tt_025C_1v80
