@@ -118,6 +118,8 @@ Figures
 
 The clock figures moved by less than 0.1 ps. The hold buffers are the same 277 cells. The share needed at ff rose from 0.02% to 0.03% because the hold report now times as the sign-off does: 21 buffers on ``clk_smp`` to ``clk_ring`` in shift count as needed there, on functional crossings into D pins that shift never captures (``runs/reports/hold_report.txt``). The same report shows ``shift clk_smp -> port:scan_clk`` at +0.160 ns at tt and +0.095 ns at ff, the sign-off's ``output_hold/shift`` figures, where the earlier report read -0.004 and -0.012 ns in the place-and-route tool's timer.
 
+The hold report agrees with the sign-off because both take the early clock arrival at an output's reference pin in a hold check. The port budgets count from the mean arrival, and against the mean ``chn_sample[12]`` in shift at tt keeps about +0.034 ns rather than +0.160 ns. That figure is a hand calculation from the timer's arrivals, and ff was not worked out. It is a weakness of the margin, not a failed check.
+
 The sign-off's ``rtl`` check passed with 842 of 27,000 compare points on 20,000 random cycles rather than a proof (``doc/specification.rst``, Equivalence). Its ``equiv`` check compared with ``scan_en`` at 0 only.
 
 .. code-block:: text
