@@ -87,8 +87,9 @@ max = 0
 figure = "bench_epoch_latency_max"
 max = 32
 
-# outline: 46% starting utilization of the core rows left free by the macros and their
-# halos, for the frozen RTL's 463,176 um2 of synthesized cells with their scan flops
+# outline: 46% starting utilization, the frozen RTL's 463,176 um2 of synthesized cells with
+# their scan flops over the core area less the macros and their halos (rows are fewer, as the
+# halos and channels cut them, so the share of the rows is higher)
 [[goal]]
 figure = "die_area_um2"
 max = 3670000
