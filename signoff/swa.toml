@@ -10,6 +10,12 @@ synth = "build/swa/synth/swa.v"
 def = "build/swa/$stage/swa.def"
 gds = "build/swa/$stage/swa.gds"
 
+# power recovery of version 1.2: clock gates on the registers that seldom load; at tt on the workload,
+# about 8% below version 1.1's 130.1 mW
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
