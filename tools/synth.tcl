@@ -42,6 +42,20 @@ set_design_rules -same_polarity
 # them, and the netlist is written flat.
 set_keep_hierarchy -all -across
 
+# clock gates
+# Every register group of two bits or more that shares a load enable gets an integrated gate, its test
+# enable tied low here and joined to scan_en in layout. Left out: synchronizer and reset synchronizer
+# stages, the groups that the workload loads in nearly every cycle (the writer's copy of the loop's
+# count, the output's next beam), where a gate costs more than it saves, and the state loop, whose
+# registers are already behind the pipeline gate, where a second gate's branch came 0.6 ns late.
+# The gates stay off unless asked for, until the layout meets its clock targets with them.
+if {[info exists ::env(SYNTH_CLOCK_GATES)] && $::env(SYNTH_CLOCK_GATES)} {
+  set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 2 -max_bits 32 -except {
+    u_ingress_fifo/u_*_sync/* u_ring_node/u_*_sync/* u_rst_*/*
+    u_writer/*consumed_seen* u_output/next_beam* u_regs/running_seen* u_state_loop/*
+  }
+}
+
 read_rtl -top swa {*}$rtl_files
 link_design swa
 

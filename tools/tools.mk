@@ -21,6 +21,9 @@ CELL_LIB_SLOW := $(TOOLS_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.
 MEMORIES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 # synthesis
+# CLOCK_GATES=1 infers the clock gates of the register groups that seldom load
+CLOCK_GATES ?= 0
+export SYNTH_CLOCK_GATES := $(CLOCK_GATES)
 SYNTH_DIR ?= build/swa/synth
 SYNTH_SDC := constraints/func.sdc
 SYNTH_MEMORY_LIBS := $(MEMORIES:%=$(SYNTH_DIR)/lib/%.lib)
@@ -34,7 +37,7 @@ $(SYNTH_DIR)/lib/%.lib: $(TOOLS_KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 # Synthesis reruns when the content of an input changes, not its date.
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo $(RTL_FILES); sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTH) --version; echo $(RTL_FILES); echo clock gates $(CLOCK_GATES); sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/swa.v: $(SYNTH_DIR)/inputs.sha256
