@@ -125,8 +125,90 @@ foreach pin [concat $write_clock_pins $output_clock_pins] {
 # muxes. It delays the branches of the shorter trees, so that in shift the crossings between trees
 # become hold paths without a skew of a whole tree. The pipeline clock gate is not copied, because
 # the sign-off's comparison with the RTL finds no partner for a copy.
+# inferred clock gates
+# A gate's registers can spread over a millimetre (a beam's held word runs from the FIFO to the beam's
+# memory), too far for one gate to drive them as a leaf. Each group is cut in two across its longer
+# side until every part is compact, and each part gets its own copy of the gate in its middle,
+# sharing the enable and the test enable. The copies stand aside while the main trees are built, and
+# are then fed by branches of their own, balanced to each tree's registers.
+proc split_group {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $pins] <= $::gate_group_max && $width + $height <= $::gate_group_span_um * $dbu} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap pin $pins x $xs y $ys {
+    list [expr {$axis == 0 ? $x : $y}] $pin
+  }]]
+  set half [expr {[llength $ordered] / 2}]
+  concat [split_group [lmap entry [lrange $ordered 0 $half-1] {lindex $entry 1}]] \
+    [split_group [lmap entry [lrange $ordered $half end] {lindex $entry 1}]]
+}
+
+set gate_groups [dict create]
+set gates_by_source [dict create]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]] || [$inst getName] eq $pipeline_gate} {
+    continue
+  }
+  dict set gate_groups [$inst getName] $inst
+}
+dict for {name gate} $gate_groups {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set source_net [[$gate findITerm CLK] getNet]
+  if {$gated_net eq "NULL" || $source_net eq "NULL"} {
+    utl::error FLW 44 "clock gate $name has an open clock pin"
+  }
+  set pins [lmap iterm [$gated_net getITerms] {expr {[$iterm getInst] eq $gate ? [continue] : $iterm}}]
+  set copy 0
+  foreach part [split_group $pins] {
+    if {$copy == 0} {
+      set this $gate
+    } else {
+      set this [odb::dbInst_create $block [$gate getMaster] ${name}_copy_$copy]
+      foreach pin {GATE SCE} {
+        [$this findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set part_net [odb::dbNet_create $block [$gated_net getName]_copy_$copy]
+      [$this findITerm GCLK] connect $part_net
+      foreach pin $part {
+        $pin disconnect
+        $pin connect $part_net
+      }
+    }
+    incr copy
+    incr gate_count
+    [[$this findITerm GCLK] getNet] setSigType CLOCK
+    set x 0
+    set y 0
+    foreach pin $part {
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $this setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $this setPlacementStatus PLACED
+    dict lappend gates_by_source $source_net [$this findITerm CLK]
+    [$this findITerm CLK] disconnect
+  }
+}
+global_connect
+detailed_placement
+puts "[dict size $gate_groups] inferred clock gates stand as $gate_count copies at their registers, aside while the trees are built"
+
 build_clock_trees $tree_max_skew $tree_cluster_size
 report_cts
+
 
 # The tree builder gives a leaf with one memory clock pin a small buffer, which then drives the
 # route round the memory to a pin on its far face (0.36 ns at ss to the schedule memory's read clock).
@@ -146,11 +228,11 @@ foreach inst [$block getInsts] {
 puts "$memory_leaves leaves of one memory clock pin take $memory_leaf_cell"
 detailed_placement
 
-# mean rising arrival at the slow corner, midway between early and late
+# mean rising arrival at the slow corner, midway between early and late, on the clock that reaches the pins
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    lassign [dict get [clock_arrivals $pin ss] clk_smp] early late
+    lassign [lindex [dict values [clock_arrivals $pin ss]] 0] early late
     set total [expr {$total + ($early + $late) / 2.0}]
   }
   return [expr {$total / [llength $pins]}]
@@ -217,7 +299,10 @@ proc strip_branch {name root} {
 
 # Stages go ahead of a branch root one at a time until no further stage brings the sinks' mean
 # arrival nearer the target. The last stage may be of another strength than the others.
-proc delay_branch {name root sinks target} {
+proc delay_branch {name root sinks target {tolerance {}}} {
+  if {$tolerance eq ""} {
+    set tolerance $::delay_tolerance_ns
+  }
   estimate_parasitics -placement
   set arrival [mean_arrival $sinks]
   set stages {}
@@ -274,7 +359,7 @@ proc delay_branch {name root sinks target} {
   set arrival [mean_arrival $sinks]
   puts [format "%s: %.3f ns mean arrival at ss after %d delay stages (%s), target %.3f ns" $name $arrival \
     [llength $stages] [join [lmap stage $stages {regsub {^sky130_fd_sc_hd__} [[$stage getMaster] getName] {}}] ", "] $target]
-  if {abs($arrival - $target) > $::delay_tolerance_ns} {
+  if {abs($arrival - $target) > $tolerance} {
     utl::error FLW 42 [format "%s ends %.3f ns from its target" $name [expr {$arrival - $target}]]
   }
 }
@@ -301,6 +386,27 @@ set register_sinks [lmap pin [all_registers -clock clk_smp -clock_pins] {
 set register_mean [mean_arrival $register_sinks]
 puts [format "registers of the main tree: %.3f ns mean arrival at ss" $register_mean]
 
+# gate branches, one from each source net of the gates, aimed at the registers of their tree
+proc gated_sinks {gate_clocks} {
+  set pins {}
+  foreach gate_clock $gate_clocks {
+    set gate [$gate_clock getInst]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc tree_mean {clock} {
+  set pins [lmap pin [all_registers -clock $clock -clock_pins] {
+    expr {[pin_key [sta::sta_to_db_inst [$pin instance]] [get_name $pin]] in $::branch_keys ? [continue] : $pin}
+  }]
+  mean_arrival $pins
+}
+
 # write clock tree, from the end of the sample clock's trunk
 set trunk_net [[[$block findInst $pipeline_gate] findITerm CLK] getNet]
 set write_root [add_branch write_clock $trunk_net $write_clock_pins {*}[[[$trunk_net getFirstOutput] getInst] getLocation]]
@@ -325,6 +431,87 @@ detailed_placement
 delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
   [expr {$register_mean - $output_clock_lead_ns}]
 
+set gate_branches {}
+set branch_index 0
+dict for {source_net gate_clocks} $gates_by_source {
+  # the root stands beside the source's driver, so that the trunk carries no new wire
+  set name gates_[incr branch_index]
+  set root [add_branch $name $source_net $gate_clocks {*}[[[$source_net getFirstOutput] getInst] getLocation]]
+  global_connect
+  detailed_placement
+  build_clock_tree_below clknet_$name $tree_max_skew
+  set clock [lindex [dict keys [clock_arrivals [lindex [gated_sinks $gate_clocks] 0] ss]] 0]
+  lappend gate_branches [list $name $root $gate_clocks $clock]
+  puts "$name: [llength $gate_clocks] gates on $clock from [$source_net getName]"
+}
+# A branch that comes too late from its source, as the one behind the pipeline gate does, is moved
+# down its tree to the net whose arrival leaves room for the branch's own delay, the nearest such net
+# to the branch's root. Only nets below the source count, so that the pipeline gate still stops
+# the registers behind it.
+proc tree_source {net} {
+  while 1 {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      return $net
+    }
+    set driver [$output getInst]
+    if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_gates_* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc reroot_branch {name root gate_clocks target} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set root_input [$root findITerm A]
+  set source_net [$root_input getNet]
+  set source_arrival [mean_arrival [list [get_pins [$root getName]/A]]]
+  set delay [expr {[mean_arrival [gated_sinks $gate_clocks]] - $source_arrival}]
+  if {$source_arrival + $delay - $target <= $::gate_branch_tolerance_ns} {
+    return
+  }
+  lassign [$root getLocation] root_x root_y
+  set best {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![string match clkbuf_* $inst_name] || [string match clkbuf_gates_* $inst_name]
+        || [string match clkbuf_write_clock* $inst_name] || [string match clkbuf_output_registers* $inst_name]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL" || [tree_source [$output getNet]] ne $source_net} {
+      continue
+    }
+    set net [$output getNet]
+    set arrival [mean_arrival [list [get_pins $inst_name/[[$output getMTerm] getName]]]]
+    if {$arrival + $delay > $target + $::gate_branch_tolerance_ns / 2.0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set score [list [expr {round(abs($arrival + $delay - $target) / 0.1)}] [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best [concat $score [list $net $arrival]]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 47 "$name: no net below [$source_net getName] is early enough for the branch"
+  }
+  $root_input disconnect
+  $root_input connect [lindex $best 2]
+  puts [format "%s: joins %s at %.3f ns, %.3f ns of branch delay" $name [[lindex $best 2] getName] [lindex $best 3] $delay]
+}
+
+foreach branch $gate_branches {
+  lassign $branch name root gate_clocks clock
+  set target [expr {$clock eq "clk_smp" ? $register_mean : [tree_mean $clock]}]
+  reroot_branch $name $root $gate_clocks $target
+  estimate_parasitics -placement
+  delay_branch $name $root [gated_sinks $gate_clocks] $target $gate_branch_tolerance_ns
+}
+
 # The branches load the trunk, which makes the main tree later than the mean they were aimed at.
 # Both are built again for the new mean until it stays put.
 for {set round 1} {$round <= 3} {incr round} {
@@ -337,6 +524,16 @@ for {set round 1} {$round <= 3} {incr round} {
   set register_mean $new_mean
   strip_branch write_clock $write_root
   strip_branch output_registers $output_root
+  foreach branch $gate_branches {
+    lassign $branch name root gate_clocks clock
+    strip_branch $name $root
+  }
+  foreach branch $gate_branches {
+    lassign $branch name root gate_clocks clock
+    estimate_parasitics -placement
+    delay_branch $name $root [gated_sinks $gate_clocks] [expr {$clock eq "clk_smp" ? $register_mean : [tree_mean $clock]}] \
+    $gate_branch_tolerance_ns
+  }
   delay_branch write_clock $write_root [branch_sinks $write_clock_pins] [expr {$register_mean - $write_clock_lead_ns}]
   delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
     [expr {$register_mean - $output_clock_lead_ns}]
@@ -348,13 +545,18 @@ set_dont_touch [$output_root getName]
 set tree_cells [lmap inst [$block getInsts] {
   expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]}
 }]
-set_dont_touch $tree_cells
-puts "[llength $tree_cells] clock tree cells kept as built"
+set gate_cells [lmap gate_clock [concat {*}[dict values $gates_by_source]] {[$gate_clock getInst] getName}]
+set_dont_touch [concat $tree_cells $gate_cells]
+puts "[llength $tree_cells] clock tree cells and [llength $gate_cells] inferred clock gates kept as built"
 
-# every register behind a tree cell
+# every register behind a tree cell, directly or through an inferred gate
 set untreed 0
 foreach pin [all_registers -clock_pins] {
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver ne "" && [get_full_name [$driver instance]] in $gate_cells} {
+    set gate_clock [get_pins [get_full_name [$driver instance]]/CLK]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == output"] 0]
+  }
   if {$driver eq "" || ![string match clkbuf_* [get_full_name [$driver instance]]]} {
     incr untreed
   }

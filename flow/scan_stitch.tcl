@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-# clock domain of each scan flop, from the clock root that drives its tree
+# clock domain of each scan flop, from the clock root that drives its tree, through buffers and gates
 proc clock_domain {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -16,6 +16,11 @@ proc clock_domain {net} {
       if {[string match $root.* [$driver getName]]} {
         return $domain
       }
+    }
+    # a clock gate passes its clock on
+    if {[string match $::clock_gate_cells [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     set inputs {}
     foreach iterm [$driver getITerms] {

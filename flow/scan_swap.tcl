@@ -45,6 +45,53 @@ foreach inst $flops {
 }
 puts "$swapped flops swapped for scan flops"
 
+# Synthesis ties the test enable of the clock gates that it infers low. Each takes scan_en, as the
+# pipeline gate does, so that every gate is open in shift and the chains pass through gated registers.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  # the pipeline gate is the RTL's, and takes scan_en there
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]] || [$inst getName] eq $pipeline_gate} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]
+      || [[$driver getMTerm] getName] ne "LO"} {
+    utl::error FLW 43 "clock gate [$inst getName] has its test enable neither on [$scan_enable getName] nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  lappend ties [$driver getInst]
+  incr gates
+}
+# tie cells left driving nothing go
+set removed 0
+foreach tie [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $tie
+    incr removed
+  }
+}
+puts "$gates inferred clock gates take [$scan_enable getName] as their test enable; $removed tie cells left unloaded are removed"
+
 global_connect
 check_supplies
 

@@ -66,6 +66,12 @@ set tree_cluster_size 32
 set output_ports {chn_sample[*] chn_beam[*] chn_valid}
 set pipeline_gate u_pipe_gate.u_gate
 set pipeline_gate_cell sky130_fd_sc_hd__sdlclkp_4
+# every clock gate, the pipeline gate and those that synthesis infers
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
+# most registers behind one inferred gate, which drives them as a leaf buffer would
+set gate_group_max 32
+# widest spread of the registers behind one gate, as half the perimeter of their box
+set gate_group_span_um 150
 set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
@@ -86,6 +92,8 @@ set delay_stages_max 12
 set delay_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set delay_trim_ns 0.02
 set delay_tolerance_ns 0.04
+# a gate branch may end later than its target, up to this, where even no stage is too late
+set gate_branch_tolerance_ns 0.15
 
 # timing repair
 set setup_margin 0.2
