@@ -271,12 +271,18 @@ proc records_of {paths} {
   }
 }
 
-# rows of a path, its pair and in shift a scan link row where the link joins two trees or passes a memory
+# rows of a path, its pair and in shift a scan link row where the link joins two trees or passes a memory,
+# and a gate enable row where a clock gate's enable is timed from another tree
 proc rows_of {record} {
   lassign $record start end start_clock end_clock
   set launch [domain $start $start_clock launch]
   set capture [domain $end $end_clock capture]
   set rows [list [list $launch $capture]]
+  if {$::mode eq "shift" && ![get_property $end is_port] && $launch ne $capture
+      && [lindex [split [get_full_name $end] /] end] eq "GATE"
+      && [string match $::clock_gate_cells [get_property [get_cells -of_objects $end] ref_name]]} {
+    lappend rows {{gate enables} {across trees}}
+  }
   if {$::mode ne "shift" || [get_property $start is_port] || [get_property $end is_port]
       || [lindex [split [get_full_name $end] /] end] ne "SCD" || "memories" in [list $launch $capture]} {
     return $rows
@@ -312,6 +318,7 @@ set captures {}
 if {$mode eq "shift"} {
   dict set counts {{scan links} {across trees}} 0
   dict set counts {{scan links} {across memories}} 0
+  dict set counts {{gate enables} {across trees}} 0
 }
 foreach record [records_of $sweep] {
   set rows [rows_of $record]

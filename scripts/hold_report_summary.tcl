@@ -120,7 +120,8 @@ puts "between two trees and those whose straight line passes over a memory, whic
 puts "Endpoints are those whose worst hold path lies in the row, and paths are those through hold buffers."
 puts "The other shift pairs between two trees are the func crossings, timed in shift because scan_clk"
 puts "drives every tree. Each ends at a scan flop's functional data pin (D), the first flop of a synchronizer"
-puts "or a register that takes held FIFO or ring data, and none at a clock gate's enable or a scan input."
+puts "or a register that takes held FIFO or ring data, and none at a scan input. The gate enable rows hold"
+puts "the clock gates' enables timed from another tree in shift, listed below for each corner."
 puts "With scan_en at 1 every scan flop captures its scan input, so these pins are never captured in shift,"
 puts "and func cuts their hold checks. A hold buffer needed by them alone serves no mode."
 puts "Each session times in the sign-off's timer, with the SPEF read before and after the constraints."
@@ -134,7 +135,8 @@ foreach corner $corners {
   set all {}
   foreach mode $modes {
     set keys [lsort [lmap key [dict keys [dict get $rows $corner]] {expr {[lindex $key 0] eq $mode ? $key : [continue]}}]]
-    set keys [concat [lsearch -all -inline -not -index 1 $keys {scan links}] [lsearch -all -inline -index 1 $keys {scan links}]]
+    set keys [concat [lsearch -all -inline -not -index 1 -regexp $keys {^(scan links|gate enables)$}] \
+      [lsearch -all -inline -index 1 $keys {scan links}] [lsearch -all -inline -index 1 $keys {gate enables}]]
     foreach key $keys {
       lassign [dict get $rows $corner $key] count slack
       set found 0
@@ -185,6 +187,15 @@ if {$misses == 0} {
 }
 if {$links == 0} {
   puts "PASS scan links across trees: none"
+}
+foreach corner $corners {
+  set enables 0
+  dict for {key value} [dict get $rows $corner] {
+    if {[lrange $key 1 2] eq {{gate enables} {across trees}}} {
+      incr enables [lindex $value 0]
+    }
+  }
+  puts "clock gate enables timed across trees in shift at $corner: $enables"
 }
 if {$misses > 0 || $links > 0} {
   set verdict FAIL
