@@ -387,6 +387,15 @@ The limits are 3.5 ns of insertion for ``clk_smp`` (3.0 ns at the output registe
 
 In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, so that their mean arrivals in shift come within 0.27 ns of the sample tree's (table above), and sign-off checks hold in shift at every corner on the extracted trees.
 
+Clock gating
+~~~~~~~~~~~~
+
+Apart from the pipeline gate, a register with a load enable is a scan flop that feeds its own output back through a multiplexer, so it is clocked in every cycle. In the workload, 2,934 such flops load in under a quarter of the cycles, most of them far less: the slew controller's next-segment words once a segment, the writer's held words with their beam's symbols, the FIFO words in 7% of the ingress cycles (``runs/power_01_load_share.rst``). Gating them is estimated to save 10.3 mW of the 130.1 mW at tt.
+
+With ``CLOCK_GATES=1`` synthesis infers an ``sdlclkp_4`` for each enable of two bits or more, up to 32 bits a gate, and drops the multiplexers. Synchronizer and reset synchronizer stages, the groups that load in every cycle and the state loop, which the pipeline gate already clocks, get none. Synthesis ties the test enable low, and the scan swap joins it to ``scan_en``, so every gate is open in shift and the chains pass through the gated flops. The memories' clock pins are never gated.
+
+The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um, gives each part a copy of its gate, and feeds the copies from branches of their own, aimed at the mean arrival of their tree's registers. No such tree has yet met the output budget of ``clk_smp`` and the skew limit of ``clk_ing`` (``runs/power_02_gates.rst``), so the gates are off by default, and the layout of version 1.1 is the one built and signed off. With the gates, the placed netlist was proved equal to the RTL with ``scan_en`` held at 0 (``make equiv CLOCK_GATES=1`` on it, 70 s). The proof shows that each gated flop loads exactly when its RTL enable is true. It does not look at glitches on the gated clocks, which the gates' latches prevent by design, and it does not see the copies, which the clock tree stage makes later. The rest of the sign-off has not run on a gated layout.
+
 Hold
 ~~~~
 
@@ -457,6 +466,6 @@ The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that com
 Release
 -------
 
-Version 1.1 is built from commit 6975631 and is signed off. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. Later commits change only the documents and the run records.
+Version 1.1 is built from commit 6975631 and is signed off. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. Later commits add the clock gates as an option that is off by default, which leaves the default layout as it was, and the power goal of 120 mW at tt, which version 1.1 misses at 130.1 mW and which stands open.
 
 Version 1.0 was built from commit 949670a and released without sign-off, with two nets up to 9 ps over the slew limit at ss (``runs/signoff_05.rst``). Version 1.1 keeps its RTL, constraints and layout up to the ECO stage, and adds the slew stage.

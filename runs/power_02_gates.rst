@@ -1,0 +1,65 @@
+Clock gates and their trees
+===========================
+
+``power_01_load_share.rst`` chose the register groups to gate. Synthesis now infers the gates itself when ``make`` gets ``CLOCK_GATES=1``: an sdlclkp_4 on every enable of two bits or more, at most 32 bits a gate, the synchronizer stages and the groups that load in every cycle left out. Its test enable comes out tied low, and the scan swap joins it to ``scan_en``, as the pipeline gate's is. The RTL is unchanged.
+
+The gates are off by default, because no tree built for them yet meets the clock targets. The layout of version 1.1 therefore stays the one that ``make`` builds. The three trees tried are below, each judged at the clock tree stage on the estimate of the placed wires, where version 1.1 reads as follows.
+
+.. code-block:: text
+
+   clock      scene       sinks   least    most    mean    skew  latest   port least  port most
+   clk_ing    ss            627   1.632   1.642   1.636   0.010   1.724            -          -
+   clk_smp    ss           7988   2.821   3.221   3.195   0.400   3.382        2.983      2.984
+
+In the routed layout of version 1.1 the most of clk_smp is 3.489 ns against the limit of 3.5, so the routing adds about 0.27 ns to the figure here. A tree for the gates has to come out no later than version 1.1's at this stage.
+
+Attempt 1, the tree builder's own
+---------------------------------
+
+Synthesis gave 220 gates of up to 16 bits (2,952 bits, 2,959 fewer cells than without gates, the multiplexers gone). The tree builder took each gate as a sink of the main tree and built a tree behind it. A gated register then lies two stages behind its leaf, the gate (resized to sdlclkp_1) and a clkbuf_8, and the builder balanced the free registers to it with chains of three clkbuf_1.
+
+.. code-block:: text
+
+   clk_ing    ss            627   2.018   2.096   2.048   0.078   2.201            -          -
+   clk_smp    ss           7988   3.204   3.609   3.482   0.405   3.790        3.249      3.251
+
+Skew held, but every register came 0.29 ns later, the output registers moved over their 3.0 ns budget, and the tree had 1,069 cells against 981. The builder balances by delaying the free branches. It never feeds a gate from a higher level.
+
+Attempt 2, the gate in place of a leaf buffer
+---------------------------------------------
+
+With 32 bits a gate (143 gates), the gates stood aside while the main tree was built with their registers as plain sinks. Each gate then took its registers back and was fed from the net above their leaf, so that its delay would stand in for the leaf buffer's.
+
+This fails because a group is spread out. A beam's held word runs from the FIFO to the beam's memory, and a beam's next-segment words from the schedule memory's read register to the state loop. The registers behind one gate spanned 700 to 1,100 um (half the perimeter of their box), so a lone gate drove them with slews of 1.0 to 1.3 ns, and the groups came up to 0.9 ns late.
+
+.. code-block:: text
+
+   clk_smp    ss           7988   2.931   4.164   3.283   1.233   4.372        3.032      3.035
+
+A copy of the gate for each leaf that holds its registers made 888 gates, some leaf buffers' parents then drove 93 pins (0.99 ns of slew), and skew stayed at 1.0 ns.
+
+Attempt 3, compact copies on branches of their own
+--------------------------------------------------
+
+Each group is cut in two across its longer side until every part spans at most 150 um and 32 registers, and each part gets a copy of the gate in its middle. Synthesis gave 118 gates on 2,616 bits (without the state loop, below), which became 360 copies. The copies stand aside while the main trees are built. Each tree's copies then get a branch from the tree's source, beside its driver, built by the tree builder down to the copies and aimed by delay stages at the mean of the tree's registers, as the memories' write clocks already are.
+
+.. code-block:: text
+
+   clk_ing    ss            627   1.350   2.149   2.005   0.798   2.256            -          -
+   clk_ring   ss            211   1.167   1.830   1.677   0.663   1.922            -          -
+   clk_smp    ss           7988   2.971   3.432   3.346   0.461   3.604        3.134      3.135
+
+* clk_smp skew held, but the main tree's mean rose from 3.229 to 3.351 ns once the branches joined. The gate branch was early and took five delay stages at the sample clock's mux, which loaded its net. The output registers followed the mean to 3.134 ns, over their 3.0 ns budget.
+* On clk_ing the gated FIFO words came 0.1 ns after the free registers with no delay stage at all, and the free registers spread, so skew reached 0.798 ns against 0.6.
+* Global routing then left an overflow of one track, which the flow does not accept.
+* The state loop's groups (beam counts and read addresses, 200 bits), which the pipeline gate already clocks, need their branch behind that gate. The branch came 0.6 ns late, and no net of the pipeline's tree was early enough to take it, so synthesis leaves these groups out (0.57 mW of the estimate).
+
+Power
+-----
+
+No tree of the three reached a routed layout that meets the clock targets, so no gated layout has been signed off and ``power_mw`` stays at version 1.1's 130.14 mW. The load-share estimate for the chosen groups is 10.26 mW at tt, or about 119.9 mW, before the power of gate copies, branch buffers and delay stages. The goal of 120 mW is listed as open in ``tb/pending``.
+
+Next
+----
+
+The third tree is the one to pursue. Its branch should join the main tree below the mux, at the net whose arrival leaves room for the branch's delay, which would save the delay stages and the load on the mux. The clk_ing branch needs the free registers delayed to meet it. The copies' count (360 against 118 gates) costs about 0.75 mW at 3.09 uW each and should come down with a span limit chosen from the leaf clusters' size.
