@@ -57,9 +57,33 @@ Each group is cut in two across its longer side until every part spans at most 1
 Power
 -----
 
-No tree of the three reached a routed layout that meets the clock targets, so no gated layout has been signed off and ``power_mw`` stays at version 1.1's 130.14 mW. The load-share estimate for the chosen groups is 10.26 mW at tt, or about 119.9 mW, before the power of gate copies, branch buffers and delay stages. The goal of 120 mW is listed as open in ``tb/pending``.
+To put a figure on the third tree, it was taken on to the routed ECO stage in a scratch copy of the flow that accepted the one track of overflow, and ``signoff run --only power -D stage=eco`` ran the workload on that netlist. This layout does not meet the clock targets above, and the slew stage stopped on it (a net with no row near the middle of its route), so it is a trial, not a candidate. The workload ran on it, and the gated netlist was proved equal to the RTL at placement (``doc/specification.rst``, Clock gating).
+
+.. code-block:: text
+
+   figure (tt, workload, mW)      1.1      gates, trial
+   power_mw                    130.144    121.837
+   sequential_power_mw          31.491     24.725
+   clock_power_mw               14.273     14.003
+   combinational_power_mw       25.678     24.411
+   macro_power_mw               58.701     58.697
+
+   flops by unit (total power of the sdfxtp cells)
+   u_slew_ctrl                   3.495      0.653
+   u_writer                      3.111      1.240
+   u_ingress_fifo                2.043      0.701
+   u_regs                        0.988      0.720
+   u_ring_node                   0.458      0.086
+   u_state_loop                 13.035     13.035
+   u_farrow, u_cordic, u_output  8.349      8.277
+
+   clock cells
+   tree buffers                 14.237     12.988
+   gate copies (360)                 -      0.941
+
+The flops behind the gates saved 6.8 mW, close to the estimate for their clock pins. The clock network saved only 0.27 mW. Its buffers gave up 1.25 mW, but the 360 gate copies took 0.94 mW (2.6 uW each), and the tree grew from 981 to 1,061 cells with the branches and their delay stages. The estimate had counted 140 gates and the leaf buffers' whole share. At 121.8 mW the trial misses the goal by 1.8 mW.
 
 Next
 ----
 
-The third tree is the one to pursue. Its branch should join the main tree below the mux, at the net whose arrival leaves room for the branch's delay, which would save the delay stages and the load on the mux. The clk_ing branch needs the free registers delayed to meet it. The copies' count (360 against 118 gates) costs about 0.75 mW at 3.09 uW each and should come down with a span limit chosen from the leaf clusters' size.
+The third tree is the one to pursue. Its branch should join the main tree below the mux, at the net whose arrival leaves room for the branch's delay, which would save the five delay stages and the load on the mux. The clk_ing branch needs the free registers delayed to meet it. The copies (360 for 118 gates) should come down with a span limit chosen from the leaf clusters' size, and the state loop's groups (0.57 mW) need their branch inside the pipeline's tree. These are the reserves against the 1.8 mW still missing.
