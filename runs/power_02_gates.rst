@@ -87,3 +87,5 @@ Next
 ----
 
 The third tree is the one to pursue. Its branch should join the main tree below the mux, at the net whose arrival leaves room for the branch's delay, which would save the five delay stages and the load on the mux. The clk_ing branch needs the free registers delayed to meet it. The copies (360 for 118 gates) should come down with a span limit chosen from the leaf clusters' size, and the state loop's groups (0.57 mW) need their branch inside the pipeline's tree. These are the reserves against the 1.8 mW still missing.
+
+A first step in that direction, a span of 300 um, gave 205 copies, and the main tree's mean with the branches fell from 3.351 to 3.262 ns. That run stopped at the clock tree stage, where the memories' write-clock branch missed its re-aimed target by 0.052 ns against the 0.04 ns tolerance, so it has no power figure.
