@@ -400,12 +400,6 @@ proc gated_sinks {gate_clocks} {
   return $pins
 }
 
-proc tree_mean {clock} {
-  set pins [lmap pin [all_registers -clock $clock -clock_pins] {
-    expr {[pin_key [sta::sta_to_db_inst [$pin instance]] [get_name $pin]] in $::branch_keys ? [continue] : $pin}
-  }]
-  mean_arrival $pins
-}
 
 # write clock tree, from the end of the sample clock's trunk
 set trunk_net [[[$block findInst $pipeline_gate] findITerm CLK] getNet]
@@ -434,7 +428,12 @@ delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
 set gate_branches {}
 set branch_index 0
 dict for {source_net gate_clocks} $gates_by_source {
-  # the root stands beside the source's driver, so that the trunk carries no new wire
+  # The sample clock's branch starts at the end of the trunk, as the write clocks' does, since from
+  # the mux it took five delay stages, which loaded the trunk's first net. Each root stands beside
+  # its net's driver, so that the net carries no new wire.
+  if {$source_net eq $mux_net} {
+    set source_net $trunk_net
+  }
   set name gates_[incr branch_index]
   set root [add_branch $name $source_net $gate_clocks {*}[[[$source_net getFirstOutput] getInst] getLocation]]
   global_connect
@@ -444,76 +443,42 @@ dict for {source_net gate_clocks} $gates_by_source {
   lappend gate_branches [list $name $root $gate_clocks $clock]
   puts "$name: [llength $gate_clocks] gates on $clock from [$source_net getName]"
 }
-# A branch that comes too late from its source, as the one behind the pipeline gate does, is moved
-# down its tree to the net whose arrival leaves room for the branch's own delay, the nearest such net
-# to the branch's root. Only nets below the source count, so that the pipeline gate still stops
-# the registers behind it.
-proc tree_source {net} {
-  while 1 {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} {
-      return $net
-    }
-    set driver [$output getInst]
-    if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_gates_* [$driver getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
+# Each gate branch is aimed at the other registers of its tree. A slower tree whose gated registers
+# still come late is itself delayed to meet them, ahead of the first buffer after its mux.
+proc free_sinks {clock} {
+  lmap pin [all_registers -clock $clock -clock_pins] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    expr {$driver ne "" && [string match $::clock_gate_cells [get_property [$driver instance] ref_name]]
+      && [get_full_name [$driver instance]] ne $::pipeline_gate ? [continue] : $pin}
   }
-}
-
-proc reroot_branch {name root gate_clocks target} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set root_input [$root findITerm A]
-  set source_net [$root_input getNet]
-  set source_arrival [mean_arrival [list [get_pins [$root getName]/A]]]
-  set delay [expr {[mean_arrival [gated_sinks $gate_clocks]] - $source_arrival}]
-  if {$source_arrival + $delay - $target <= $::gate_branch_tolerance_ns} {
-    return
-  }
-  lassign [$root getLocation] root_x root_y
-  set best {}
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {![string match clkbuf_* $inst_name] || [string match clkbuf_gates_* $inst_name]
-        || [string match clkbuf_write_clock* $inst_name] || [string match clkbuf_output_registers* $inst_name]} {
-      continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output eq "" || [$output getNet] eq "NULL" || [tree_source [$output getNet]] ne $source_net} {
-      continue
-    }
-    set net [$output getNet]
-    set arrival [mean_arrival [list [get_pins $inst_name/[[$output getMTerm] getName]]]]
-    if {$arrival + $delay > $target + $::gate_branch_tolerance_ns / 2.0} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set score [list [expr {round(abs($arrival + $delay - $target) / 0.1)}] [expr {abs($x - $root_x) + abs($y - $root_y)}]]
-    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
-        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
-      set best [concat $score [list $net $arrival]]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 47 "$name: no net below [$source_net getName] is early enough for the branch"
-  }
-  $root_input disconnect
-  $root_input connect [lindex $best 2]
-  puts [format "%s: joins %s at %.3f ns, %.3f ns of branch delay" $name [[lindex $best 2] getName] [lindex $best 3] $delay]
 }
 
 foreach branch $gate_branches {
   lassign $branch name root gate_clocks clock
-  set target [expr {$clock eq "clk_smp" ? $register_mean : [tree_mean $clock]}]
-  reroot_branch $name $root $gate_clocks $target
   estimate_parasitics -placement
-  delay_branch $name $root [gated_sinks $gate_clocks] $target $gate_branch_tolerance_ns
+  set target [expr {$clock eq "clk_smp" ? $register_mean : [mean_arrival [free_sinks $clock]]}]
+  set gated_mean [mean_arrival [gated_sinks $gate_clocks]]
+  if {$gated_mean < $target} {
+    delay_branch $name $root [gated_sinks $gate_clocks] $target $gate_branch_tolerance_ns
+  } elseif {$clock eq "clk_smp"} {
+    utl::error FLW 47 [format "%s comes %.3f ns after the registers of the main tree" $name [expr {$gated_mean - $target}]]
+  } elseif {$gated_mean - $target > $delay_tolerance_ns} {
+    set mux [$block findInst [dict get $clock_muxes $clock]]
+    set tree_root ""
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+        set tree_root [$iterm getInst]
+      }
+    }
+    if {$tree_root eq ""} {
+      utl::error FLW 48 "no first tree buffer after the mux of $clock"
+    }
+    delay_branch ${clock}_tree $tree_root [free_sinks $clock] $gated_mean
+  }
 }
 
 # The branches load the trunk, which makes the main tree later than the mean they were aimed at.
-# Both are built again for the new mean until it stays put.
+# They are built again for the new mean until it stays put.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set new_mean [mean_arrival $register_sinks]
@@ -526,13 +491,11 @@ for {set round 1} {$round <= 3} {incr round} {
   strip_branch output_registers $output_root
   foreach branch $gate_branches {
     lassign $branch name root gate_clocks clock
-    strip_branch $name $root
-  }
-  foreach branch $gate_branches {
-    lassign $branch name root gate_clocks clock
-    estimate_parasitics -placement
-    delay_branch $name $root [gated_sinks $gate_clocks] [expr {$clock eq "clk_smp" ? $register_mean : [tree_mean $clock]}] \
-    $gate_branch_tolerance_ns
+    if {$clock eq "clk_smp"} {
+      strip_branch $name $root
+      estimate_parasitics -placement
+      delay_branch $name $root [gated_sinks $gate_clocks] $register_mean $gate_branch_tolerance_ns
+    }
   }
   delay_branch write_clock $write_root [branch_sinks $write_clock_pins] [expr {$register_mean - $write_clock_lead_ns}]
   delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
