@@ -83,9 +83,32 @@ To put a figure on the third tree, it was taken on to the routed ECO stage in a 
 
 The flops behind the gates saved 6.8 mW, close to the estimate for their clock pins. The clock network saved only 0.27 mW. Its buffers gave up 1.25 mW, but the 360 gate copies took 0.94 mW (2.6 uW each), and the tree grew from 981 to 1,061 cells with the branches and their delay stages. The estimate had counted 140 gates and the leaf buffers' whole share. At 121.8 mW the trial misses the goal by 1.8 mW.
 
+Later trees
+-----------
+
+Four more variants followed the trial. None meets the insertion limit, which now binds.
+
+* **Attempt 3, revised.** The sample clock's gate branch starts at the end of the trunk, where the write clocks' branch starts, and one delay stage aims it. A slower tree whose gated registers still come late is delayed ahead of its first buffer to meet them. clk_ing skew fell to 0.141 ns and clk_ring skew to 0.066 ns. This is the flow as committed.
+
+  .. code-block:: text
+
+     clk_ing    ss            627   1.975   2.116   2.060   0.141   2.222            -          -
+     clk_ring   ss            211   1.750   1.816   1.787   0.066   1.906            -          -
+     clk_smp    ss           7988   2.990   3.411   3.333   0.421   3.582         3.12      3.121
+
+  The main tree's registers came at 3.229 ns before the branches and 3.374 ns after them, because the trunk's last buffer, a clkbuf_2, took the gate branch as one more load. The output registers followed to 3.12 ns.
+
+* **Attempt 4, copies at the nets above the leaves.** Each copy was fed from the input net of the nearest leaf buffer of its own tree, as in attempt 2 but with compact copies. The tree builder had put only 8 nets above the leaves of the free clk_smp registers, and one of them would have taken 95 copies, so the run was stopped there.
+
+* **Attempt 5, leaf buffers for every register.** The free registers were cut into compact parts like the gated groups, each behind a clkbuf_4 leaf, and the tree builder built the upper tree over 360 leaf buffers and 360 gate copies. It added its own levels behind both, and the registers' mean came to 3.815 ns.
+
+* **A stronger trunk.** With attempt 3 revised, the two trunk buffers above the pipeline gate took clkbuf_16. The mean with the branches fell only from 3.374 to 3.324 ns, and the latest register stayed at 3.443 ns, so the change was not kept.
+
+In version 1.1 the latest register (the column most) reads 3.221 ns at this stage and 3.489 ns at sign-off. A gated tree therefore needs its latest register near 3.18 ns here to keep the 50 ps margin, which is 0.23 ns earlier than the best tree above (3.411 ns). The gates do not cost that time. The registers of the main tree come 0.1 ns later than in version 1.1 even before any branch joins, and each branch adds load to the trunk.
+
 Next
 ----
 
-The third tree is the one to pursue. Its branch should join the main tree below the mux, at the net whose arrival leaves room for the branch's delay, which would save the five delay stages and the load on the mux. The clk_ing branch needs the free registers delayed to meet it. The copies (360 for 118 gates) should come down with a span limit chosen from the leaf clusters' size, and the state loop's groups (0.57 mW) need their branch inside the pipeline's tree. These are the reserves against the 1.8 mW still missing.
+The gated layout needs a trunk that is designed rather than left to the tree builder. The trunk would run from the mux to a centre point and then out to regions in strong buffers, with the gate branches and the free and pipeline trees hanging from the same level. The remaining power reserves are fewer copies (a 300 um span gave 205), the state loop's groups behind the pipeline gate (0.57 mW), and no delay stages.
 
-A first step in that direction, a span of 300 um, gave 205 copies, and the main tree's mean with the branches fell from 3.351 to 3.262 ns. That run stopped at the clock tree stage, where the memories' write-clock branch missed its re-aimed target by 0.052 ns against the 0.04 ns tolerance, so it has no power figure.
+With the first form of attempt 3, a span of 300 um gave 205 copies, and the main tree's mean with the branches fell from 3.351 to 3.262 ns. That run stopped at the clock tree stage, where the memories' write-clock branch missed its re-aimed target by 0.052 ns against the 0.04 ns tolerance, so it has no power figure.
