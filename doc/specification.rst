@@ -401,7 +401,28 @@ Hold
 
 Hold is repaired after the clock trees with a margin of 0.15 ns in the functional mode and 0.05 ns in shift, with 0.05 ns on the global routes and with 0.03 ns on the routed layout, each time at every corner. Shift takes the smaller margin because a hold buffer between an output register and its port buffer costs the functional output budget. The hold report (``runs/reports/hold_report.txt``) gives, for each corner, the share of the standard-cell area that hold buffers take, by mode and by launching and capturing domain, with separate rows for paths into and out of the memories and for scan links across trees or macros. The scan chains stay within one tree, so no scan link (a path that ends at a scan input, SCD) crosses a tree, and the links that run past a memory have rows of their own. Because scan_clk drives all three trees in shift, the functional crossings between the trees are timed there as well. Every one of them ends at the functional data pin (D) of a scan flop, as listed below, and none ends at a clock gate's enable. With scan_en at 1 each scan flop captures its scan input, so these D pins are never captured in shift, and in the functional mode the crossing exceptions cut their hold checks. Their rows in shift therefore set no requirement, and a hold buffer that only these paths need serves no mode. Within the sample tree, the links out of the 36 channelizer output registers leave a branch that leads the main tree by the output lead, about 0.4 ns at ss. They are timed by sign-off's hold check in shift like every other path, and the report counts any hold buffer on them under ``clk_smp`` to ``clk_smp``.
 
-The hold report times an output's hold as the sign-off does, against the early clock arrival at the port's reference register. Against the mean arrival that the port budgets count from, the functional outputs in shift keep less margin (about +0.034 ns at ``chn_sample[12]`` at tt, by hand from the timer's arrivals, against the reported +0.160 ns).
+The hold report times an output's hold as the sign-off does, against the early clock arrival at the port's reference register. Against the mean arrival that the port budgets count from, the functional outputs in shift keep less margin. The worst is ``chn_sample[12]``, on the sign-off's parasitics of the version 1.1 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - reference register
+     - early, late arrival (ns)
+     - hold slack, early (ns)
+     - hold slack, mean (ns)
+   * - tt
+     - ``u_slew_ctrl.count_q[23]``
+     - 2.400, 2.653
+     - +0.160
+     - +0.034
+   * - ff
+     - ``u_slew_ctrl.gen_beam[1].start_epoch[12]``
+     - 1.557, 1.721
+     - +0.095
+     - +0.013
+
+The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does.
 
 The crossings that shift times end as follows (endpoints at ss).
 
