@@ -3,9 +3,13 @@ proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
-# clock trees with a skew limit
-proc build_clock_trees {max_skew cluster_size} {
-  clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $cluster_size
+# clock trees with a skew limit, and with the given buffers alone where a list is given
+proc build_clock_trees {max_skew cluster_size {buffers {}}} {
+  if {[llength $buffers] > 0} {
+    clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $cluster_size -buf_list $buffers
+  } else {
+    clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $cluster_size
+  }
 }
 
 # a tree below one net alone, the rest left as it stands
