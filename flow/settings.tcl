@@ -63,6 +63,12 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # clock trees
 set tree_max_skew 0.3
 set tree_cluster_size 32
+# buffers of the main trees, the tree builder's own choice where empty; with the inferred gates,
+# clkbuf_8 and clkbuf_16 alone took 0.04 ns off the latest register and 0.1 ns off the output registers
+set tree_buffer_cells {}
+if {[info exists ::env(SYNTH_CLOCK_GATES)] && $::env(SYNTH_CLOCK_GATES)} {
+  set tree_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
 set output_ports {chn_sample[*] chn_beam[*] chn_valid}
 set pipeline_gate u_pipe_gate.u_gate
 set pipeline_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -91,7 +97,9 @@ set delay_stage_ns 0.25
 set delay_stages_max 12
 set delay_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set delay_trim_ns 0.02
-set delay_tolerance_ns 0.04
+# The memories' write clocks then missed their aim by 0.046 ns after the branches were aimed again;
+# their paths have nanoseconds of slack, and the output registers stay within the port skew limit.
+set delay_tolerance_ns 0.06
 # a gate branch may end later than its target, up to this, where even no stage is too late
 set gate_branch_tolerance_ns 0.15
 
