@@ -394,7 +394,7 @@ Apart from the pipeline gate, a register with a load enable is a scan flop that 
 
 With ``CLOCK_GATES=1`` synthesis infers an ``sdlclkp_4`` for each enable of two bits or more, up to 32 bits a gate, and drops the multiplexers. Synchronizer and reset synchronizer stages, the groups that load in every cycle and the state loop, which the pipeline gate already clocks, get none. Synthesis ties the test enable low, and the scan swap joins it to ``scan_en``, so every gate is open in shift and the chains pass through the gated flops. The memories' clock pins are never gated.
 
-The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um, gives each part a copy of its gate, and feeds the copies from branches of their own, aimed at the mean arrival of their tree's registers. The sample clock's branch starts at the end of the trunk. Where a slower tree's gated registers still come late, that tree is delayed to meet them. No such tree has yet met the insertion limit and the output budget of ``clk_smp`` (``runs/power_02_gates.rst``), so the gates are off by default, and the layout of version 1.1 is the one built and signed off. With the gates, the placed netlist was proved equal to the RTL with ``scan_en`` held at 0 (``make equiv CLOCK_GATES=1`` on it, 70 s). The proof shows that each gated flop loads exactly when its RTL enable is true. It does not look at glitches on the gated clocks, which the gates' latches prevent by design, and it does not see the copies, which the clock tree stage makes later. The rest of the sign-off has not run on a gated layout.
+The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um, gives each part a copy of its gate, and feeds the copies from branches of their own, aimed at the mean arrival of their tree's registers. The sample clock's branch starts at the end of the trunk. Where a slower tree's gated registers still come late, that tree is delayed to meet them. With the gates, the main trees are built from clkbuf_8 and clkbuf_16 alone. No gated layout has yet passed the whole flow and its clock targets (``runs/power_02_gates.rst``), so the gates are off by default, and the layout of version 1.1 is the one built and signed off. With the gates, the placed netlist was proved equal to the RTL with ``scan_en`` held at 0 (``make equiv CLOCK_GATES=1`` on it, 70 s). The proof shows that each gated flop loads exactly when its RTL enable is true. It does not look at glitches on the gated clocks, which the gates' latches prevent by design, and it does not see the copies, which the clock tree stage makes later. The rest of the sign-off has not run on a gated layout.
 
 Hold
 ~~~~

@@ -104,11 +104,44 @@ Four more variants followed the trial. None meets the insertion limit, which now
 
 * **A stronger trunk.** With attempt 3 revised, the two trunk buffers above the pipeline gate took clkbuf_16. The mean with the branches fell only from 3.374 to 3.324 ns, and the latest register stayed at 3.443 ns, so the change was not kept.
 
-In version 1.1 the latest register (the column most) reads 3.221 ns at this stage and 3.489 ns at sign-off. A gated tree therefore needs its latest register near 3.18 ns here to keep the 50 ps margin, which is 0.23 ns earlier than the best tree above (3.411 ns). The gates do not cost that time. The registers of the main tree come 0.1 ns later than in version 1.1 even before any branch joins, and each branch adds load to the trunk.
+In version 1.1 the latest register (the column most) reads 3.221 ns at this stage and 3.489 ns at sign-off. A gated tree therefore needs its latest register near 3.18 ns here to keep the 50 ps margin, which is 0.23 ns earlier than the best of these (3.411 ns). The registers of the main tree come 0.1 ns later than in version 1.1 even before any branch joins, and each branch adds load to the trunk.
+
+Strong buffers in the main trees
+--------------------------------
+
+The paths of the revised third tree showed a trunk that ends on a clkbuf_2 and a pipeline tree whose levels mix clkbuf_2 to clkbuf_16. With the tree builder given clkbuf_8 and clkbuf_16 alone (``tree_buffer_cells``, set when the gates are on), the same gates and branches gave the best tree so far. A larger leaf cluster (48 sinks), alone or with the strong buffers, made the registers later and was not kept.
+
+.. code-block:: text
+
+   clock stage      clock      scene       sinks   least    most    mean    skew  latest   port least  port most
+   attempt 3 rev.   clk_smp    ss           7988   2.990   3.411   3.333   0.421   3.582         3.12      3.121
+   strong buffers   clk_smp    ss           7988   2.904   3.241   3.143   0.337   3.403        2.904      2.906
+
+   ECO stage
+   version 1.1      clk_smp    ss           7988   2.931   3.344   3.260   0.413   3.511        2.997      3.001
+   strong buffers   clk_smp    ss           7988   2.898   3.304   3.198   0.406   3.469        2.898      2.905
+   strong buffers   clk_ing    ss            627   2.078   2.202   2.156   0.125   2.312            -          -
+   strong buffers   clk_ring   ss            211   1.966   2.051   2.013   0.086   2.154            -          -
+
+At the ECO stage, on the flow's extraction, the latest clk_smp register is 0.04 ns earlier than in version 1.1 and the output registers 0.1 ns earlier. If routing and the sign-off's extraction add what they added to version 1.1, the latest register would come near 3.45 ns at sign-off. The tree has 508 cells against 981.
+
+The workload on this ECO-stage layout (``signoff run --only power -D stage=eco``) gave 120.97 mW at tt: sequential 24.70 mW, clock network 13.21 mW (tree buffers 12.20, 361 gates 0.95), combinational 24.37 mW. That is 0.97 mW over the goal.
+
+The layout stops at two of the flow's own checks. Both were passed over in the scratch copy that made these figures.
+
+* Global routing leaves two tracks of vertical overflow in two gcells at x 704 to 731 um, y 883 to 890 um. These gcells were also the hotspot of the first trial. The nets there include the ingress clock, the write-clock branch and data nets at a memory's edge.
+* The slew stage stops on two nets. One is the enable of ``u_writer.clockgate$_9``, which now runs to its copies, with 0.4835 ns at one of them on the sign-off's extraction. The other is the ring clock's mux net, which now drives the delayed ring tree and the ring gates' branch, with 0.4574 ns. Both are under the 0.5 ns limit and over the stage's guard of 0.45 ns. The stage mends only nets of one load, and never clock nets.
 
 Next
 ----
 
-The gated layout needs a trunk that is designed rather than left to the tree builder. The trunk would run from the mux to a centre point and then out to regions in strong buffers, with the gate branches and the free and pipeline trees hanging from the same level. The remaining power reserves are fewer copies (a 300 um span gave 205), the state loop's groups behind the pipeline gate (0.57 mW), and no delay stages.
+With strong buffers the tree is close to version 1.1's, and the power is 0.97 mW over the goal. Four things remain:
+
+* The hotspot needs relief. It could take a soft blockage, or the gate copies could be kept out of that channel mouth.
+* The enable nets of gate copies need repair that reaches multi-load nets.
+* The ring and ingress trees' delay stages should stand beside their mux.
+* The power reserves are fewer copies, the state loop's groups behind the pipeline gate (0.57 mW) and the branch's delay stage.
+
+The sign-off has not run on a gated layout beyond the power check.
 
 With the first form of attempt 3, a span of 300 um gave 205 copies, and the main tree's mean with the branches fell from 3.351 to 3.262 ns. That run stopped at the clock tree stage, where the memories' write-clock branch missed its re-aimed target by 0.052 ns against the 0.04 ns tolerance, so it has no power figure.
