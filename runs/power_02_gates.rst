@@ -132,16 +132,35 @@ The layout stops at two of the flow's own checks. Both were passed over in the s
 * Global routing leaves two tracks of vertical overflow in two gcells at x 704 to 731 um, y 883 to 890 um. These gcells were also the hotspot of the first trial. The nets there include the ingress clock, the write-clock branch and data nets at a memory's edge.
 * The slew stage stops on two nets. One is the enable of ``u_writer.clockgate$_9``, which now runs to its copies, with 0.4835 ns at one of them on the sign-off's extraction. The other is the ring clock's mux net, which now drives the delayed ring tree and the ring gates' branch, with 0.4574 ns. Both are under the 0.5 ns limit and over the stage's guard of 0.45 ns. The stage mends only nets of one load, and never clock nets.
 
+Full sign-off of the strong-buffer layout
+-----------------------------------------
+
+The scratch copy was taken on through the slew stage and the antenna rounds to GDS. There its slew stage passed over the one enable net that it cannot mend (0.4835 ns, under the 0.5 ns limit). ``make signoff CLOCK_GATES=1`` then ran on it. The sign-off gave SIGNOFF FAIL, with 26 checks passed and three failed. The power goal stood open at 120.97 mW.
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 11 items passed
+         fail unlisted/func: u_ingress_fifo.u_read_pointer_sync.sync_q[1] (clk_ing) to scan_out[14] (clk_smp)
+         fail other/u_ingress_fifo.storage: matches no crossing that an earlier entry has not taken
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/tt_025C_1v80: 250.47 ps (at most 150), u_writer.gen_beam[7].hold_data[20]$_DFFE_PP_/CLK; 675 of 8808 pins over
+   FAIL  record       18 of 21 items passed (cell area, power and synthesized cells moved, as they must)
+   PASS  slack, equiv, rtl, structure, gatesim, electrical, power, ir, routing, antenna, drc, lvs and the rest
+
+* **Equivalence, comparison with the RTL and simulation.** The sign-off's equivalence check, its comparison with the RTL, the structure check and the testbench on both netlists all pass with the gates and their copies.
+* **Timing.** Setup and hold pass in both modes at every corner, the clock gates' own checks among them.
+* **Clock report.** The project's clock report passes every target. clk_smp insertion is 3.416 ns at ss (84 ps inside the limit, against 11 ps in version 1.1). The output registers are at 2.860 ns and skew is 0.563 ns. clk_ing is at 2.309 and 0.126 ns, clk_ring at 2.148 and 0.069 ns.
+* **Clock-pin slew.** The sign-off's clock check limits clock-pin slew to 150 ps at tt. A gate copy drives up to 32 flops over 150 um, and 675 clock pins behind the copies read up to 250 ps. The copies need smaller parts or a buffer behind them, and either costs power.
+* **Crossings.** The scan chains are stitched by location. On the new layout the clk_ing chain ends on another flop, which the ``[[crossing]]`` entry for ``scan_out`` does not name. The FIFO words no longer end a chain there.
+
 Next
 ----
 
-With strong buffers the tree is close to version 1.1's, and the power is 0.97 mW over the goal. Four things remain:
+With strong buffers the tree meets the clock report's targets with more margin than version 1.1, and the power is 0.97 mW over the goal. What remains, in order:
 
-* The hotspot needs relief. It could take a soft blockage, or the gate copies could be kept out of that channel mouth.
-* The enable nets of gate copies need repair that reaches multi-load nets.
-* The ring and ingress trees' delay stages should stand beside their mux.
-* The power reserves are fewer copies, the state loop's groups behind the pipeline gate (0.57 mW) and the branch's delay stage.
-
-The sign-off has not run on a gated layout beyond the power check.
+* The clock pins behind the gate copies need a sharper edge (150 ps at tt). Parts of at most 16 flops would roughly halve the load, at some 0.9 mW for the added copies, or a buffer could go behind each copy.
+* The crossing entry for the scan outputs must name the chain ends of the gated layout.
+* The global-route hotspot at the corner of the middle channel and the spine needs relief. In a further scratch run, an ECO margin of 12% with the gates and the delayed trees' stages beside their mux cleared the slew stage. Global routing still stayed one track over in the same gcell. A soft band of 20 um at the channel's corners then moved the write-clock branch 0.08 ns off its aim, and that run stopped at the clock tree stage.
+* The power reserves are fewer copies, the state loop's groups behind the pipeline gate (0.57 mW) and the branch's delay stage. A finer cut of the groups for the slew costs power, so the goal of 120 mW stays doubtful with this gate cell.
 
 With the first form of attempt 3, a span of 300 um gave 205 copies, and the main tree's mean with the branches fell from 3.351 to 3.262 ns. That run stopped at the clock tree stage, where the memories' write-clock branch missed its re-aimed target by 0.052 ns against the 0.04 ns tolerance, so it has no power figure.
