@@ -206,7 +206,7 @@ global_connect
 detailed_placement
 puts "[dict size $gate_groups] inferred clock gates stand as $gate_count copies at their registers, aside while the trees are built"
 
-build_clock_trees $tree_max_skew $tree_cluster_size $tree_buffer_cells
+build_clock_trees $tree_max_skew $tree_cluster_size [expr {[dict size $gate_groups] > 0 ? $gated_tree_buffer_cells : {}}]
 report_cts
 
 

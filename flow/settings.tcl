@@ -63,12 +63,9 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # clock trees
 set tree_max_skew 0.3
 set tree_cluster_size 32
-# buffers of the main trees, the tree builder's own choice where empty; with the inferred gates,
-# clkbuf_8 and clkbuf_16 alone took 0.04 ns off the latest register and 0.1 ns off the output registers
-set tree_buffer_cells {}
-if {[info exists ::env(SYNTH_CLOCK_GATES)] && $::env(SYNTH_CLOCK_GATES)} {
-  set tree_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-}
+# buffers of the main trees where the design has inferred clock gates, else the tree builder's own
+# choice; clkbuf_8 and clkbuf_16 alone took 0.04 ns off the latest register and 0.1 ns off the output registers
+set gated_tree_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set output_ports {chn_sample[*] chn_beam[*] chn_valid}
 set pipeline_gate u_pipe_gate.u_gate
 set pipeline_gate_cell sky130_fd_sc_hd__sdlclkp_4

@@ -109,7 +109,7 @@ In version 1.1 the latest register (the column most) reads 3.221 ns at this stag
 Strong buffers in the main trees
 --------------------------------
 
-The paths of the revised third tree showed a trunk that ends on a clkbuf_2 and a pipeline tree whose levels mix clkbuf_2 to clkbuf_16. With the tree builder given clkbuf_8 and clkbuf_16 alone (``tree_buffer_cells``, set when the gates are on), the same gates and branches gave the best tree so far. A larger leaf cluster (48 sinks), alone or with the strong buffers, made the registers later and was not kept.
+The paths of the revised third tree showed a trunk that ends on a clkbuf_2 and a pipeline tree whose levels mix clkbuf_2 to clkbuf_16. With the tree builder given clkbuf_8 and clkbuf_16 alone (``gated_tree_buffer_cells``, used where the design has inferred gates), the same gates and branches gave the best tree so far. A larger leaf cluster (48 sinks), alone or with the strong buffers, made the registers later and was not kept.
 
 .. code-block:: text
 
@@ -151,6 +151,7 @@ The scratch copy was taken on through the slew stage and the antenna rounds to G
 * **Timing.** Setup and hold pass in both modes at every corner, the clock gates' own checks among them.
 * **Clock report.** The project's clock report passes every target. clk_smp insertion is 3.416 ns at ss (84 ps inside the limit, against 11 ps in version 1.1). The output registers are at 2.860 ns and skew is 0.563 ns. clk_ing is at 2.309 and 0.126 ns, clk_ring at 2.148 and 0.069 ns.
 * **Clock-pin slew.** The sign-off's clock check limits clock-pin slew to 150 ps at tt. A gate copy drives up to 32 flops over 150 um, and 675 clock pins behind the copies read up to 250 ps. The copies need smaller parts or a buffer behind them, and either costs power.
+* **Project scripts.** The scan shift simulation passed through all 16 chains of the gated final netlist, the workload figures passed, and the hold report had no negative row, no scan link across trees and no clock gate enable timed across trees in shift (hold buffers 0.09% at tt). The floorplan check failed because it did not trace a chain's clock through a gate, and it has since been mended. It now passes on this layout.
 * **Crossings.** The scan chains are stitched by location. On the new layout the clk_ing chain ends on another flop, which the ``[[crossing]]`` entry for ``scan_out`` does not name. The FIFO words no longer end a chain there.
 
 Next
