@@ -159,7 +159,7 @@ Next
 
 With strong buffers the tree meets the clock report's targets with more margin than version 1.1, and the power is 0.97 mW over the goal. What remains, in order:
 
-* The clock pins behind the gate copies need a sharper edge (150 ps at tt). Parts of at most 16 flops would roughly halve the load, at some 0.9 mW for the added copies, or a buffer could go behind each copy.
+* The clock pins behind the gate copies need a sharper edge (150 ps at tt). Parts of at most 16 flops were tried. The 150 um span had already cut most groups that far, so they made only 368 copies against 361. 545 pins stayed over, at up to 225 ps, and power was 121.37 mW (``signoff run --only parasitics,clocks,power`` on that scratch layout). The wire within a part, not its count of flops, sets the edge. A smaller span or a buffer behind each copy is the next step, and either costs power.
 * The crossing entry for the scan outputs must name the chain ends of the gated layout.
 * The global-route hotspot at the corner of the middle channel and the spine needs relief. In a further scratch run, an ECO margin of 12% with the gates and the delayed trees' stages beside their mux cleared the slew stage. Global routing still stayed one track over in the same gcell. A soft band of 20 um at the channel's corners then moved the write-clock branch 0.08 ns off its aim, and that run stopped at the clock tree stage.
 * The power reserves are fewer copies, the state loop's groups behind the pipeline gate (0.57 mW) and the branch's delay stage. A finer cut of the groups for the slew costs power, so the goal of 120 mW stays doubtful with this gate cell.
