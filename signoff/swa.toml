@@ -114,6 +114,6 @@ reason = "the read word is held from before the acknowledge toggle crosses until
 
 [[crossing]]
 scheme = "other"
-from = ["u_ingress_fifo.storage", "u_ring_node.ring_out_frame"]
+from = ["u_ingress_fifo.*", "u_ring_node.*"]
 to = ["scan_out*"]
-reason = "the last flops of the clk_ing and clk_ring chains drive scan_out, which is read only in shift, where one clock drives every chain; the chains are stitched by location, so these names follow the layout"
+reason = "the last flops of the clk_ing and clk_ring chains drive scan_out, which is read only in shift, where one clock drives every chain; the chains are stitched by location, so the flop that ends each chain follows the layout, and the entry names the unit that holds it"
