@@ -63,7 +63,7 @@ slew_INPUT := $(BUILD_DIR)/eco/$(DESIGN_NAME).odb
 
 # from the clock trees on, the shift mode is timed beside the functional one
 $(foreach name,cts repair route eco slew,$(eval $(name)_FILES := $(SHIFT_SDC_FILE)))
-slew_FILES += $(BUILD_DIR)/slew/ss_open.spef
+slew_FILES += $(BUILD_DIR)/slew/ss_open.spef $(BUILD_DIR)/slew/slew_pins.tsv
 
 define stage
 $(BUILD_DIR)/$(1)/inputs.sha256: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_INPUTS) $$($(1)_FILES) FORCE
@@ -87,6 +87,12 @@ RC_EXTRACT = timeout 1800 openroad -no_splash -exit -threads $(THREADS)
 $(BUILD_DIR)/slew/ss_open.spef: $(BUILD_DIR)/eco/$(DESIGN_NAME).def flow/extract.tcl $(CELL_LEF) $(MACRO_LEFS)
 	@mkdir -p $(@D)
 	DEF_FILE=$< SPEF_FILE=$@ $(RC_EXTRACT) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+
+# OpenROAD's timer on those parasitics lists the pins near the slew limit, since the place-and-route
+# tool's timer read under 0.425 ns where OpenROAD's and the sign-off's read 0.524 ns
+$(BUILD_DIR)/slew/slew_pins.tsv: $(BUILD_DIR)/slew/ss_open.spef $(BUILD_DIR)/eco/$(DESIGN_NAME).def flow/slew_select.tcl $(SDC_FILE) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS)
+	DEF_FILE=$(BUILD_DIR)/eco/$(DESIGN_NAME).def SPEF_FILE=$< PINS_FILE=$@ SLEW_SHARE=0.85 \
+	  $(RC_EXTRACT) flow/slew_select.tcl > $(@D)/slew_select.log 2>&1 || { tail -20 $(@D)/slew_select.log; exit 1; }
 
 # antenna rounds on the routed layout
 # The router's own antenna check passes nets that the full check fails, so OpenROAD's check

@@ -131,7 +131,13 @@ foreach pin [concat $write_clock_pins $output_clock_pins] {
 # side until every part is compact, and each part gets its own copy of the gate in its middle,
 # sharing the enable and the test enable. The copies stand aside while the main trees are built, and
 # are then fed by branches of their own, balanced to each tree's registers.
-proc split_group {pins} {
+proc split_group {pins {most {}} {span_um {}}} {
+  if {$most eq ""} {
+    set most $::gate_group_max
+  }
+  if {$span_um eq ""} {
+    set span_um $::gate_group_span_um
+  }
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -142,7 +148,7 @@ proc split_group {pins} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[llength $pins] <= $::gate_group_max && $width + $height <= $::gate_group_span_um * $dbu} {
+  if {[llength $pins] <= $most && $width + $height <= $span_um * $dbu} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -150,8 +156,8 @@ proc split_group {pins} {
     list [expr {$axis == 0 ? $x : $y}] $pin
   }]]
   set half [expr {[llength $ordered] / 2}]
-  concat [split_group [lmap entry [lrange $ordered 0 $half-1] {lindex $entry 1}]] \
-    [split_group [lmap entry [lrange $ordered $half end] {lindex $entry 1}]]
+  concat [split_group [lmap entry [lrange $ordered 0 $half-1] {lindex $entry 1}] $most $span_um] \
+    [split_group [lmap entry [lrange $ordered $half end] {lindex $entry 1}] $most $span_um]
 }
 
 set gate_groups [dict create]
@@ -198,6 +204,20 @@ dict for {name gate} $gate_groups {
     }
     $this setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
     $this setPlacementStatus PLACED
+    # The gate drives its registers through a leaf buffer beside it: the gate alone gave the clock
+    # pins of a part up to 250 ps of slew at tt. The buffer switches only in the cycles that the
+    # gate lets through.
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_cell] clkbuf_gate_$gate_count]
+    set leaf_net [odb::dbNet_create $block clknet_gate_$gate_count]
+    $leaf_net setSigType CLOCK
+    foreach pin $part {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    [$leaf findITerm A] connect [[$this findITerm GCLK] getNet]
+    [$leaf findITerm X] connect $leaf_net
+    $leaf setLocation {*}[$this getLocation]
+    $leaf setPlacementStatus PLACED
     dict lappend gates_by_source $source_net [$this findITerm CLK]
     [$this findITerm CLK] disconnect
   }
@@ -209,6 +229,55 @@ puts "[dict size $gate_groups] inferred clock gates stand as $gate_count copies 
 build_clock_trees $tree_max_skew $tree_cluster_size [expr {[dict size $gate_groups] > 0 ? $gated_tree_buffer_cells : {}}]
 report_cts
 
+
+# A leaf whose registers spread far is cut into compact parts as a gate's group is, and each further
+# part gets a copy of the leaf buffer beside it, fed from the same net, so that each part has a net of
+# its own and the net above gains no wire. The tree builder had given one leaf three registers 700 um
+# apart, with 168 ps of slew at tt; a copy in the middle of its far part lengthened the net above and
+# made the latest register 0.064 ns later. Leaves with a memory clock pin stay as they are.
+set split_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set leaf_net [[$inst findITerm X] getNet]
+  set pins {}
+  set memory 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set memory 1
+    }
+    lappend pins $iterm
+  }
+  if {$memory || [llength $pins] < 2} {
+    continue
+  }
+  set parts [split_group $pins [llength $pins] $leaf_span_um]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  set part_index 0
+  foreach part [lrange $parts 1 end] {
+    set this [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part_[incr part_index]]
+    [$this findITerm A] connect [[$inst findITerm A] getNet]
+    set part_net [odb::dbNet_create $block [$leaf_net getName]_part_$part_index]
+    $part_net setSigType CLOCK
+    [$this findITerm X] connect $part_net
+    foreach pin $part {
+      $pin disconnect
+      $pin connect $part_net
+    }
+    $this setLocation {*}[$inst getLocation]
+    $this setPlacementStatus PLACED
+  }
+  incr split_leaves
+}
+global_connect
+detailed_placement
+puts "$split_leaves leaves spread over more than $leaf_span_um um cut into parts, each with its own leaf buffer"
 
 # The tree builder gives a leaf with one memory clock pin a small buffer, which then drives the
 # route round the memory to a pin on its far face (0.36 ns at ss to the schedule memory's read clock).
@@ -255,6 +324,9 @@ proc add_branch {name net pins x y} {
 }
 
 # one stage of the given cell ahead of a branch root, and its removal
+# A stage stands beside its root. Where a place is given for its branch, the branch's first stage,
+# the one on its source net, stands there instead.
+set stage_places [dict create]
 proc add_stage {name root cell} {
   set block [ord::get_db_block]
   set index 1
@@ -262,7 +334,11 @@ proc add_stage {name root cell} {
     incr index
   }
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_${name}_delay_$index]
-  $stage setLocation {*}[$root getLocation]
+  if {$index == 1 && [dict exists $::stage_places $name]} {
+    $stage setLocation {*}[dict get $::stage_places $name]
+  } else {
+    $stage setLocation {*}[$root getLocation]
+  }
   $stage setPlacementStatus PLACED
   set stage_net [odb::dbNet_create $block clknet_${name}_delay_$index]
   $stage_net setSigType CLOCK
@@ -312,6 +388,9 @@ proc delay_branch {name root sinks target {tolerance {}}} {
     if {$target - $arrival < $::delay_stage_ns && [llength $stages] > 0} {
       set cells [lsort -unique [concat $::delay_stage_cell $::delay_trim_cells]]
     }
+    if {[llength $stages] == 0 && [dict exists $::stage_places $name]} {
+      set cells [list $::mux_stage_cell]
+    }
     foreach cell $cells {
       set stage [add_stage $name $root $cell]
       estimate_parasitics -placement
@@ -332,15 +411,22 @@ proc delay_branch {name root sinks target {tolerance {}}} {
   }
 
   # each stage's strength once more, for a step finer than one stage, from the root back
-  # The stage on the trunk stays as it is, because a stronger one loads the trunk and makes every
-  # register of the main tree later.
+  # The stage on the trunk takes only the weaker cells, because a stronger one loads the trunk and
+  # makes every register of the main tree later. A first stage beside a clock mux keeps its cell.
   set cells [lsort -unique [concat $::delay_stage_cell $::delay_trim_cells]]
-  foreach stage [lrange [lreverse $stages] 0 end-1] {
+  foreach stage [lreverse $stages] {
     if {abs($arrival - $target) <= $::delay_trim_ns} {
       break
     }
+    set stage_cells $cells
+    if {$stage eq [lindex $stages 0]} {
+      if {[dict exists $::stage_places $name]} {
+        continue
+      }
+      set stage_cells [concat $::delay_trunk_trim_cells $::delay_stage_cell]
+    }
     set best [list [expr {abs($arrival - $target)}] [[$stage getMaster] getName]]
-    foreach cell $cells {
+    foreach cell $stage_cells {
       $stage swapMaster [[ord::get_db] findMaster $cell]
       detailed_placement
       estimate_parasitics -placement
@@ -375,6 +461,31 @@ proc branch_sinks {iterms} {
   }
 }
 
+# The sample clock's mux stands at its port on the east edge, and with the strong buffers alone the
+# tree builder put the main tree's first buffer at the trunk near the middle, 1,200 um away. The mux
+# then drove that wire, with 0.52 ns of slew at ss. Where the first buffer stands that far, a strong
+# stage beside the mux drives the wire instead.
+set mux [$block findInst $sample_clock_mux]
+set tree_root ""
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+    set tree_root [$iterm getInst]
+  }
+}
+if {$tree_root eq ""} {
+  utl::error FLW 49 "no first tree buffer after the sample clock's mux"
+}
+lassign [$mux getLocation] mux_x mux_y
+lassign [$tree_root getLocation] root_x root_y
+set root_distance [expr {(abs($root_x - $mux_x) + abs($root_y - $mux_y)) / double([$block getDbUnitsPerMicron])}]
+if {$root_distance > $mux_stage_distance_um} {
+  dict set stage_places clk_smp_root [$mux getLocation]
+  add_stage clk_smp_root $tree_root $mux_stage_cell
+  global_connect
+  detailed_placement
+  puts [format "the sample clock's first tree buffer stands %.0f um from its mux, behind a stage beside the mux" $root_distance]
+}
+
 # the registers' mean, the reference of both branches
 estimate_parasitics -placement
 set branch_keys [lmap iterm [concat $write_clock_pins $output_clock_pins] {
@@ -387,13 +498,20 @@ set register_mean [mean_arrival $register_sinks]
 puts [format "registers of the main tree: %.3f ns mean arrival at ss" $register_mean]
 
 # gate branches, one from each source net of the gates, aimed at the registers of their tree
+# the registers behind the given gate clock pins, through each gate's leaf buffer
 proc gated_sinks {gate_clocks} {
   set pins {}
   foreach gate_clock $gate_clocks {
     set gate [$gate_clock getInst]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm getInst] ne $gate} {
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm getInst] eq $gate} {
+        continue
+      }
+      set leaf [$iterm getInst]
+      foreach load [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$load getInst] ne $leaf} {
+          lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
       }
     }
   }
@@ -425,17 +543,44 @@ detailed_placement
 delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
   [expr {$register_mean - $output_clock_lead_ns}]
 
+# the first buffer of a tree, on its mux's net
+proc tree_first_buffer {mux_net} {
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 48 "no first tree buffer on [$mux_net getName]"
+}
+
 set gate_branches {}
 set branch_index 0
+set tree_entries [dict create]
 dict for {source_net gate_clocks} $gates_by_source {
   # The sample clock's branch starts at the end of the trunk, as the write clocks' does, since from
   # the mux it took five delay stages, which loaded the trunk's first net. Each root stands beside
   # its net's driver, so that the net carries no new wire.
+  set place [[[$source_net getFirstOutput] getInst] getLocation]
   if {$source_net eq $mux_net} {
     set source_net $trunk_net
+    set place [[[$source_net getFirstOutput] getInst] getLocation]
+  } else {
+    # Where a tree's first buffer drives a single net on to the next buffer, as the ingress clock's
+    # does from the west edge through the middle channel, the branch starts at that net's far end,
+    # beside the next buffer, which is the tree's entry. A branch from the mux ran a second trunk
+    # through the channel, and global routing stayed a track over at the channel's mouth.
+    set first [tree_first_buffer $source_net]
+    set first_net [[$first findITerm X] getNet]
+    set entry_loads [lmap iterm [$first_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $entry_loads] == 1} {
+      set entry [[lindex $entry_loads 0] getInst]
+      dict set tree_entries [$source_net getName] $entry
+      set source_net $first_net
+      set place [$entry getLocation]
+    }
   }
   set name gates_[incr branch_index]
-  set root [add_branch $name $source_net $gate_clocks {*}[[[$source_net getFirstOutput] getInst] getLocation]]
+  set root [add_branch $name $source_net $gate_clocks {*}$place]
   global_connect
   detailed_placement
   build_clock_tree_below clknet_$name $tree_max_skew
@@ -448,8 +593,7 @@ dict for {source_net gate_clocks} $gates_by_source {
 proc free_sinks {clock} {
   lmap pin [all_registers -clock $clock -clock_pins] {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    expr {$driver ne "" && [string match $::clock_gate_cells [get_property [$driver instance] ref_name]]
-      && [get_full_name [$driver instance]] ne $::pipeline_gate ? [continue] : $pin}
+    expr {$driver ne "" && [string match clkbuf_gate_* [get_full_name [$driver instance]]] ? [continue] : $pin}
   }
 }
 
@@ -464,16 +608,22 @@ foreach branch $gate_branches {
     utl::error FLW 47 [format "%s comes %.3f ns after the registers of the main tree" $name [expr {$gated_mean - $target}]]
   } elseif {$gated_mean - $target > $delay_tolerance_ns} {
     set mux [$block findInst [dict get $clock_muxes $clock]]
-    set tree_root ""
-    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
-        set tree_root [$iterm getInst]
-      }
+    set tree_mux_net [[$mux findITerm X] getNet]
+    if {[dict exists $tree_entries [$tree_mux_net getName]]} {
+      # stages ahead of the tree's entry, beside it, where the gate branch starts
+      delay_branch ${clock}_tree [dict get $tree_entries [$tree_mux_net getName]] [free_sinks $clock] $gated_mean \
+        $gate_branch_tolerance_ns
+      continue
     }
-    if {$tree_root eq ""} {
-      utl::error FLW 48 "no first tree buffer after the mux of $clock"
-    }
-    delay_branch ${clock}_tree $tree_root [free_sinks $clock] $gated_mean
+    set tree_root [tree_first_buffer $tree_mux_net]
+    # The first stage stands beside the mux, whose net also feeds the gate branch's root there, and
+    # drives the way to the tree's first buffer: placed at that buffer, it left the mux a long net
+    # (0.457 ns of slew on the ring clock). It takes a strong cell, since the tree's first buffer can
+    # stand 750 um away (0.66 ns of slew behind a clkbuf_4). The further stages stand at that buffer.
+    dict set stage_places ${clock}_tree [$mux getLocation]
+    # aimed within the gate branches' tolerance: these trees have 0.7 ns of insertion in hand, and
+    # a single stage beside the mux came 0.085 ns short on the ring clock with no finer step
+    delay_branch ${clock}_tree $tree_root [free_sinks $clock] $gated_mean $gate_branch_tolerance_ns
   }
 }
 
@@ -512,10 +662,14 @@ set gate_cells [lmap gate_clock [concat {*}[dict values $gates_by_source]] {[$ga
 set_dont_touch [concat $tree_cells $gate_cells]
 puts "[llength $tree_cells] clock tree cells and [llength $gate_cells] inferred clock gates kept as built"
 
-# every register behind a tree cell, directly or through an inferred gate
+# every register behind a tree cell, directly or through an inferred gate and its leaf buffer
 set untreed 0
 foreach pin [all_registers -clock_pins] {
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver ne "" && [string match clkbuf_gate_* [get_full_name [$driver instance]]]} {
+    set leaf_input [get_pins [get_full_name [$driver instance]]/A]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $leaf_input] -filter "direction == output"] 0]
+  }
   if {$driver ne "" && [get_full_name [$driver instance]] in $gate_cells} {
     set gate_clock [get_pins [get_full_name [$driver instance]]/CLK]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == output"] 0]

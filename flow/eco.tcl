@@ -18,6 +18,9 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load viol
 remove_fillers
 set before [instance_names]
 set design_margin 5
+if {[inferred_gate_count] > 0} {
+  set design_margin $gated_eco_design_margin
+}
 repair_routed $eco_setup_margin $eco_hold_margin \
   $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre $min_routing_layer $max_routing_layer \
   $design_margin

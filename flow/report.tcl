@@ -250,3 +250,14 @@ proc report_slew_bands {limit} {
     puts [format "  %.4f ns  %-12s %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
   }
 }
+
+# clock gates that synthesis inferred, their copies among them, the pipeline gate left out
+proc inferred_gate_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::clock_gate_cells [[$inst getMaster] getName]] && [$inst getName] ne $::pipeline_gate} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE) func
 add_mode shift $::env(SHIFT_SDC_FILE)
 
-# global route, for the repair's wire estimates
-foreach {layer adjustment} $route_adjustments {
+# global route, for the repair's wire estimates; the router keeps these adjustments for the session
+foreach {layer adjustment} $guide_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -verbose

@@ -46,6 +46,11 @@ set supply_pin_layer met5
 set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustments {met1 0.1 met2 0.2 met3 0.1 met4 0.1}
+# The route stage, whose global routes make the guides for detailed routing, keeps the same reserve
+# on met2 as on the other layers. With the clock gates, single gcell edges at the middle channel's
+# mouth and beside the schedule memory stayed one track over with 0.2, which leaves 12 of a gcell's
+# 15 met2 tracks; 0.1 leaves 13. The detailed router's check and the sign-off's DRC judge the result.
+set guide_route_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.1}
 
 # scan
 set scan_enable_port scan_en
@@ -63,6 +68,10 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # clock trees
 set tree_max_skew 0.3
 set tree_cluster_size 32
+# widest spread of the registers behind one leaf buffer, as half the perimeter of their box: with
+# the strong buffers the tree builder gave one leaf three registers 700 um apart, a reset
+# synchronizer at the east edge and two output controls, with 168 ps of slew at tt
+set leaf_span_um 300
 # buffers of the main trees where the design has inferred clock gates, else the tree builder's own
 # choice; clkbuf_8 and clkbuf_16 alone took 0.04 ns off the latest register and 0.1 ns off the output registers
 set gated_tree_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -75,6 +84,8 @@ set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set gate_group_max 32
 # widest spread of the registers behind one gate, as half the perimeter of their box
 set gate_group_span_um 150
+# buffer between each gate and its registers, for the clock pins' edge
+set gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
@@ -82,7 +93,10 @@ set free_memory_clock_count 9
 set output_clock_lead_ns 0.24
 # The nine write clock pins spread about 0.4 ns among themselves, so their mean leads the registers'
 # to keep the latest inside the insertion limit. The writer's paths into them have nanoseconds of setup.
-set write_clock_lead_ns 0.2
+# With the clock gates, sign-off read the east column's write clocks up to 0.44 ns after the west's,
+# the latest at 3.523 ns (mean of early and late), and the output registers at 2.803 ns, 0.72 ns of
+# skew; the branch is aimed earlier for them.
+set write_clock_lead_ns 0.35
 # a leaf that reaches a memory clock pin alone, round the memory's faces
 set memory_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set output_buffer_cell sky130_fd_sc_hd__buf_8
@@ -94,6 +108,13 @@ set delay_stage_ns 0.25
 set delay_stages_max 12
 set delay_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set delay_trim_ns 0.02
+# first stage of a delayed tree, beside its clock mux, which drives the way to the tree's first buffer
+set mux_stage_cell sky130_fd_sc_hd__clkbuf_16
+# a clock mux whose main tree's first buffer stands farther than this gets such a stage too
+set mux_stage_distance_um 300
+# cells that may take the place of a branch's first stage, on the trunk: none loads it more than
+# the stage cell does
+set delay_trunk_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 # The memories' write clocks then missed their aim by 0.046 ns after the branches were aimed again;
 # their paths have nanoseconds of slack, and the output registers stay within the port skew limit.
 set delay_tolerance_ns 0.06
@@ -109,6 +130,10 @@ set shift_hold_margin 0.05
 set route_hold_margin 0.05
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
+# Slew and load kept in hand by the ECO's repair, in percent, where the design has inferred gates.
+# Their enables run to copies up to a millimetre apart, and the sign-off's extraction read 0.4835 ns
+# on one against the slew stage's guard of 0.45 ns after a repair that kept 5%.
+set gated_eco_design_margin 12
 
 # antennas and fill
 set antenna_diode sky130_fd_sc_hd__diode_2

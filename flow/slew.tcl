@@ -183,6 +183,50 @@ proc pins_over {threshold} {
 
 set mend [pins_over [expr {$slew_guard * $slew_limit}]]
 puts "slew ECO: [dict size $mend] nets with a pin over [format %.3f [expr {$slew_guard * $slew_limit}]] ns"
+
+# OpenROAD's timer on the same parasitics (slew_pins.tsv, from flow/slew_select.tcl), which read up
+# to 0.1 ns more than this one on a pin and agreed with the sign-off. Its nets of one load over the
+# guard are mended too. A net of several loads cannot be split here: over the limit it stops the
+# flow, under it it is listed.
+set pins_file $results/slew_pins.tsv
+if {![file readable $pins_file]} {
+  utl::error FLW 87 "cannot read $pins_file"
+}
+set stream [open $pins_file]
+set read_pins 0
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  if {[llength [split $line "\t"]] != 3} {
+    utl::error FLW 88 "unparsed line in $pins_file: $line"
+  }
+  lassign [split $line "\t"] inst_name pin_name slew
+  incr read_pins
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    utl::error FLW 89 "$pins_file names $inst_name/$pin_name, which the layout lacks"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$slew <= $slew_guard * $slew_limit} {
+    continue
+  }
+  if {[llength [net_loads $net]] != 1} {
+    if {$slew > $slew_limit} {
+      utl::error FLW 90 "$inst_name/$pin_name reads $slew ns on a net of several loads"
+    }
+    puts [format "slew ECO: %s/%s %.4f ns by OpenROAD's timer, on a net of %d loads, left under the limit" \
+      $inst_name $pin_name $slew [llength [net_loads $net]]]
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $mend $name] || [lindex [dict get $mend $name] 1] < $slew} {
+    dict set mend $name [list $iterm $slew]
+  }
+}
+close $stream
+puts "slew ECO: $read_pins pins read from $pins_file, [dict size $mend] nets to mend"
 report_slew_bands $slew_limit
 set clocks_before [clock_wiring]
 
