@@ -21,8 +21,9 @@ CELL_LIB_SLOW := $(TOOLS_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.
 MEMORIES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 # synthesis
-# CLOCK_GATES=1 infers the clock gates of the register groups that seldom load
-CLOCK_GATES ?= 0
+# clock gates on the register groups that seldom load, inferred by default since version 1.2;
+# CLOCK_GATES=0 leaves them out
+CLOCK_GATES ?= 1
 export SYNTH_CLOCK_GATES := $(CLOCK_GATES)
 SYNTH_DIR ?= build/swa/synth
 SYNTH_SDC := constraints/func.sdc
