@@ -392,37 +392,54 @@ Clock gating
 
 Apart from the pipeline gate, a register with a load enable is a scan flop that feeds its own output back through a multiplexer, so it is clocked in every cycle. In the workload, 2,934 such flops load in under a quarter of the cycles, most of them far less: the slew controller's next-segment words once a segment, the writer's held words with their beam's symbols, the FIFO words in 7% of the ingress cycles (``runs/power_01_load_share.rst``). Gating them is estimated to save 10.3 mW of the 130.1 mW at tt.
 
-With ``CLOCK_GATES=1`` synthesis infers an ``sdlclkp_4`` for each enable of two bits or more, up to 32 bits a gate, and drops the multiplexers. Synchronizer and reset synchronizer stages, the groups that load in every cycle and the state loop, which the pipeline gate already clocks, get none. Synthesis ties the test enable low, and the scan swap joins it to ``scan_en``, so every gate is open in shift and the chains pass through the gated flops. The memories' clock pins are never gated.
+From version 1.2, synthesis infers an ``sdlclkp_4`` for each enable of two bits or more, up to 32 bits a gate, and drops the multiplexers (``CLOCK_GATES=0`` leaves the gates out). Synchronizer and reset synchronizer stages, the groups that load in every cycle and the state loop, which the pipeline gate already clocks, get none. Synthesis ties the test enable low, and the scan swap joins it to ``scan_en``, so every gate is open in shift and the chains pass through the gated flops. The memories' clock pins are never gated.
 
-The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um, gives each part a copy of its gate, and feeds the copies from branches of their own, aimed at the mean arrival of their tree's registers. The sample clock's branch starts at the end of the trunk. Where a slower tree's gated registers still come late, that tree is delayed to meet them. With the gates, the main trees are built from clkbuf_8 and clkbuf_16 alone. No gated layout has yet passed the whole flow and its clock targets (``runs/power_02_gates.rst``), so the gates are off by default, and the layout of version 1.1 is the one built and signed off. With the gates, the placed netlist was proved equal to the RTL with ``scan_en`` held at 0 (``make equiv CLOCK_GATES=1`` on it, 70 s). The proof shows that each gated flop loads exactly when its RTL enable is true. It does not look at glitches on the gated clocks, which the gates' latches prevent by design, and it does not see the copies, which the clock tree stage makes later. The rest of the sign-off has not run on a gated layout.
+The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um and gives each part a copy of its gate, with a ``clkbuf_16`` between the copy and its flops for the clock pins' edge. The copies are fed from branches of their own, aimed at the mean arrival of their tree's registers: the sample clock's branch starts at the end of the trunk, the ingress clock's at the tree's entry buffer in the spine, and the ring clock's beside its mux. Where a slower tree's gated registers still come late, the rest of that tree is delayed to meet them. With the gates, the main trees are built from ``clkbuf_8`` and ``clkbuf_16`` alone (``runs/power_02_gates.rst``).
+
+What the sign-off's checks prove of the gates:
+
+* The equivalence check proves the final netlist, copies and buffers included, equal to the RTL with ``scan_en`` held at 0: each gated flop loads exactly in the cycles in which its RTL enable is true. It does not look at glitches on the gated clocks, which the gates' latches prevent by design.
+* The comparison with the RTL pairs every RTL register with its netlist register, gated or not.
+* The crossing check counts a gated clock in its master's domain, so the gates add no crossing. That no gate sits on a synchronizer or reset synchronizer stage follows from synthesis's exclusion list, which names those stages, which the crossing check does not itself test.
+* In shift, every gate is transparent because its test enable is ``scan_en``, and the scan shift simulation passes through all 16 chains of the final netlist. The sign-off's timing checks each gate's enable for setup and hold in both modes (the clock-gating checks).
 
 Hold
 ~~~~
 
 Hold is repaired after the clock trees with a margin of 0.15 ns in the functional mode and 0.05 ns in shift, with 0.05 ns on the global routes and with 0.03 ns on the routed layout, each time at every corner. Shift takes the smaller margin because a hold buffer between an output register and its port buffer costs the functional output budget. The hold report (``runs/reports/hold_report.txt``) gives, for each corner, the share of the standard-cell area that hold buffers take, by mode and by launching and capturing domain, with separate rows for paths into and out of the memories and for scan links across trees or macros. The scan chains stay within one tree, so no scan link (a path that ends at a scan input, SCD) crosses a tree, and the links that run past a memory have rows of their own. Because scan_clk drives all three trees in shift, the functional crossings between the trees are timed there as well. Every one of them ends at the functional data pin (D) of a scan flop, as listed below, and none ends at a clock gate's enable. With scan_en at 1 each scan flop captures its scan input, so these D pins are never captured in shift, and in the functional mode the crossing exceptions cut their hold checks. Their rows in shift therefore set no requirement, and a hold buffer that only these paths need serves no mode. Within the sample tree, the links out of the 36 channelizer output registers leave a branch that leads the main tree by the output lead, about 0.4 ns at ss. They are timed by sign-off's hold check in shift like every other path, and the report counts any hold buffer on them under ``clk_smp`` to ``clk_smp``.
 
-The hold report times an output's hold as the sign-off does, against the early clock arrival at the port's reference register. Against the mean arrival that the port budgets count from, the functional outputs in shift keep less margin. The worst is ``chn_sample[12]``, on the sign-off's parasitics of the version 1.1 layout:
+The hold report times an output's hold as the sign-off does, against the early clock arrival at the port's reference register. Against the mean arrival that the port budgets count from, the functional outputs in shift keep less margin. For ``chn_sample[12]``, the worst of them on version 1.1, the sign-off's parasitics give:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - version, corner
      - reference register
      - early, late arrival (ns)
      - hold slack, early (ns)
      - hold slack, mean (ns)
-   * - tt
+   * - 1.1, tt
      - ``u_slew_ctrl.count_q[23]``
      - 2.400, 2.653
      - +0.160
      - +0.034
-   * - ff
+   * - 1.1, ff
      - ``u_slew_ctrl.gen_beam[1].start_epoch[12]``
      - 1.557, 1.721
      - +0.095
      - +0.013
+   * - 1.2, tt
+     - ``u_writer.gen_beam[7].room_left``
+     - 2.518, 2.784
+     - +0.129
+     - -0.004
+   * - 1.2, ff
+     - ``u_writer.gen_beam[6].hold_data[20]``
+     - 1.675, 1.851
+     - +0.058
+     - -0.030
 
-The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does.
+The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold is ``chn_beam[2]`` at ff, +0.051 ns.
 
 The crossings that shift times end as follows (endpoints at ss).
 
@@ -487,6 +504,8 @@ The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that com
 Release
 -------
 
-Version 1.1 is built from commit 6975631 and is signed off. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. Later commits add the clock gates as an option that is off by default, which leaves the default layout as it was, and the power goal of 120 mW at tt, which version 1.1 misses at 130.1 mW and which stands open.
+Version 1.2 is built from commit fef5761 and released without sign-off: it adds the clock gates of the Clock gating section, with the RTL of version 1.1, and draws 120.62 mW at tt against the power goal of 120 mW, which stays open. Every other check of the sign-off and every project script passed on it from a clean checkout (``runs/signoff_07.rst``).
+
+Version 1.1 is built from commit 6975631 and is signed off. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. It draws 130.1 mW; the power goal was set after it.
 
 Version 1.0 was built from commit 949670a and released without sign-off, with two nets up to 9 ps over the slew limit at ss (``runs/signoff_05.rst``). Version 1.1 keeps its RTL, constraints and layout up to the ECO stage, and adds the slew stage.

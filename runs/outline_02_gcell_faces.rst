@@ -6,11 +6,10 @@ The outline of ``outline_01_compact.rst`` was rebuilt from the memories. The row
 Global route
 ------------
 
-The first run left one track of overflow after the routing stage's repair, on the west edge of the spine where the middle channel opens into it:
+The first run left one track of overflow after the routing stage's repair, on the west edge of the spine where the middle channel opens into it. The router reported one gcell edge one track over its adjusted capacity, with free tracks left. Its congestion report:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
    violation type: Vertical congestion
    	comment: capacity:19 usage:20 congestion:1
    	bbox = (724.5000, 883.2000) - (731.4000, 890.1000) on Layer -
@@ -138,7 +137,7 @@ Slew at two pins
 Two nets stayed over the slew limit at ss by at most 9 ps. Three attempts were made on them:
 
 * Repair on the global routes with 15% of each slew and load limit in hand (02m) cleared the ring input of 02l but not these.
-* Repair on the routed layout with 5% in hand (02n, the layout of ``signoff_05.rst``) left both unchanged, and the router reported ``RSZ-9430`` (the slew limit, less the margin, still not met at one driver).
+* Repair on the routed layout with 5% in hand (02n, the layout of ``signoff_05.rst``) left both unchanged, and the router reported the slew limit, less the margin, still not met at one driver.
 * Rows and taps kept in the channels beside the schedule memory, so that repair could place a buffer halfway (02o), left 158 tracks of overflow at the global route, and the run stopped there.
 
 .. code-block:: text

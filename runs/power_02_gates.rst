@@ -1,9 +1,9 @@
 Clock gates and their trees
 ===========================
 
-``power_01_load_share.rst`` chose the register groups to gate. Synthesis now infers the gates itself when ``make`` gets ``CLOCK_GATES=1``: an sdlclkp_4 on every enable of two bits or more, at most 32 bits a gate, the synchronizer stages and the groups that load in every cycle left out. Its test enable comes out tied low, and the scan swap joins it to ``scan_en``, as the pipeline gate's is. The RTL is unchanged.
+``power_01_load_share.rst`` chose the register groups to gate. Synthesis infers the gates itself with ``CLOCK_GATES=1``, the default since version 1.2: an sdlclkp_4 on every enable of two bits or more, at most 32 bits a gate, the synchronizer stages and the groups that load in every cycle left out. Its test enable comes out tied low, and the scan swap joins it to ``scan_en``, as the pipeline gate's is. The RTL is unchanged.
 
-The gates are off by default, because no tree built for them yet meets the clock targets. The layout of version 1.1 therefore stays the one that ``make`` builds. The three trees tried are below, each judged at the clock tree stage on the estimate of the placed wires, where version 1.1 reads as follows.
+Until the layout at the end of this record, the gates were off by default, because no tree built for them met the clock targets, and ``make`` built the layout of version 1.1. The first trees tried are below, each judged at the clock tree stage on the estimate of the placed wires, where version 1.1 reads as follows.
 
 .. code-block:: text
 
@@ -154,8 +154,8 @@ The scratch copy was taken on through the slew stage and the antenna rounds to G
 * **Project scripts.** The scan shift simulation passed through all 16 chains of the gated final netlist, the workload figures passed, and the hold report had no negative row, no scan link across trees and no clock gate enable timed across trees in shift (hold buffers 0.09% at tt). The floorplan check failed because it did not trace a chain's clock through a gate, and it has since been mended. It now passes on this layout.
 * **Crossings.** The scan chains are stitched by location. On the new layout the clk_ing chain ends on another flop, which the ``[[crossing]]`` entry for ``scan_out`` does not name. The FIFO words no longer end a chain there.
 
-Next
-----
+Open after the strong-buffer layout
+-----------------------------------
 
 With strong buffers the tree meets the clock report's targets with more margin than version 1.1, and the power is 0.97 mW over the goal. What remains, in order:
 
@@ -165,3 +165,97 @@ With strong buffers the tree meets the clock report's targets with more margin t
 * The power reserves are fewer copies, the state loop's groups behind the pipeline gate (0.57 mW) and the branch's delay stage. A finer cut of the groups for the slew costs power, so the goal of 120 mW stays doubtful with this gate cell.
 
 With the first form of attempt 3, a span of 300 um gave 205 copies, and the main tree's mean with the branches fell from 3.351 to 3.262 ns. That run stopped at the clock tree stage, where the memories' write-clock branch missed its re-aimed target by 0.052 ns against the 0.04 ns tolerance, so it has no power figure.
+
+A buffer behind each gate
+-------------------------
+
+The clock-pin slew behind the gate copies (up to 250 ps at tt against 150) came from the copy itself: an ``sdlclkp_4`` drives its part of up to 32 flops and 150 um of wire, and parts of 16 flops left nearly as many pins over. Each copy now drives its part through a ``clkbuf_16`` beside it (``gate_leaf_cell``). The buffer switches only in the cycles that its gate lets through, so it adds little power, and the copy itself drives one pin. Its delay falls on the gate branch, which the branches' delay stages take up: the sample clock's gate branch still needed two stages. On the first layout with these buffers, 3 of 8,808 clock pins stayed over 150 ps at tt, none of them behind a gate.
+
+The runs that followed each stopped on a check of the flow or the sign-off, and each change below answers one of them.
+
+* **The ingress clock's gate branch** starts at the far end of the net that the tree's first buffer drives from the west edge through the middle channel, beside the tree's entry buffer in the spine. A branch from the mux ran a second trunk through the channel, and global routing stayed one to three tracks over at the channel's mouth in every gated layout. Where the gated registers come late, the stages that delay the rest of the tree stand ahead of that entry buffer.
+* **The ring clock's delayed tree.** Its first stage stands beside the mux, where the gate branch's root also stands, and takes a ``clkbuf_16``, since the tree's first buffer stands 700 um away; the further stages stand at that buffer. Placed at the buffer, the stages left the mux a long net (0.457 ns of slew). With every stage beside the mux, a further stage only took the long net off the one before it, and a ``clkbuf_4`` there read 0.66 ns of slew. These trees are aimed within the gate branches' tolerance of 0.15 ns, since they have 0.8 ns of insertion in hand, and the ring tree came 0.085 ns short with no finer step.
+* **The trunk stage of a branch** may be trimmed to a weaker cell (``clkbuf_1`` or ``clkbuf_2``), which loads the trunk less. The write clocks' branch had missed its aim by 0.076 ns with only the later stage trimmed.
+* **The sample clock's mux.** With the strong buffers, the tree builder put the main tree's first buffer at the trunk, 1,215 um from the mux at the east edge. The mux drove that wire with 0.626 ns of slew at ss on the sign-off's extraction (limit 0.5), and the output registers' branch, fed from the same net, came late enough to miss output setup by 0.11 ns. A ``clkbuf_16`` beside the mux now drives the wire where the first buffer stands more than 300 um away.
+* **A wide leaf.** The tree builder gave one leaf three registers 700 um apart (a reset synchronizer at the east edge and two output controls), 168 ps at tt. A leaf whose registers spread over more than 300 um is cut into compact parts, and each further part gets a copy of the leaf buffer beside it. One leaf was cut.
+* **Global routing.** The route stage's global routes, which make the guides for detailed routing, leave met2 the same reserve as the other layers (0.1, which leaves 13 of a gcell's 15 tracks, against 12 with 0.2). Single gcell edges at the middle channel's mouth and beside the schedule memory stayed one or two tracks over with 0.2 in every gated layout, with free tracks left, as the router reported. The place stage keeps 0.2. With 0.1 alone, one gated layout still stayed one track over at the channel's mouth, which the ingress branch above then cleared.
+* **The ECO's repair** keeps 12% of each slew and load limit in hand where the design has inferred gates, since the gates' enables run to copies up to a millimetre apart.
+* **The slew stage** now also takes the pins that OpenROAD's timer lists on the same parasitics (``flow/slew_select.tcl``). The router's timer read under 0.425 ns on a repair buffer's input where OpenROAD's timer and the sign-off's read 0.524 ns (a ``buf_2`` driving 66 fF at ss). Nets of one load are split; a net of several loads over the guard stops the flow only over the limit, and is listed below it.
+* **The memories' write clocks** are aimed 0.35 ns ahead of the registers' mean, not 0.2 ns. On the layout with all the changes above, sign-off read the east column's write clocks up to 0.44 ns after the west's, the latest at 3.523 ns (mean of the early and late arrival) against the limit of 3.5, while the output registers stood at 2.803 ns, so the sample clock's skew came to 0.721 ns against 0.6. A branch for each side of the die, each aimed on its own, was tried beside it; that layout stopped at global routing, one track over.
+
+Changes tried and not kept:
+
+* *No non-default rule on the clock nets* took one to three tracks off the clock nets that cross the channel's mouth, but the registers came 0.07 to 0.1 ns later on the routed layout (``clk_smp`` latest 3.580 ns at the ECO stage), and one gcell edge still stayed over.
+* *A soft band of 20 um beside each column's face at the channel* did not clear that edge either.
+* *More rounds of the global router* (100) ended with the same overflow after eight.
+* *The tree builder without regard to the data paths* put the first buffer of every tree at its sinks, so that the sample clock's mux drove 1,200 um (0.67 ns at ss); a memory's chip select read 0.79 ns and output setup missed by 0.19 ns. The builder stays timing-driven.
+* *Parts of up to 300 um behind the buffers* (205 copies against 360, about 0.4 mW less for the copies): the tree builder kept back 0.27 ns of its skew limit for skew on purpose, built a deeper main tree, and the registers came 0.2 ns later (3.354 ns mean with the branches, against 3.131); global routing stayed one track over, and the slew stage stopped on an enable net of five copies.
+* *A leaf cluster diameter of 300 um* for the tree builder, in place of cutting the wide leaf, made the main tree 0.1 ns faster but left the sample clock's gate branch 0.326 ns after its registers, with no stage that could make it earlier.
+* *Moving a far register to the nearest other leaf* gave that leaf 11 pins at 164 ps at tt.
+
+The gated layout of version 1.2
+-------------------------------
+
+With these changes the flow passes all its own checks on the gated design, and the gates are on by default. ``runs/signoff_07.rst`` records the sign-off of this layout from a clean checkout; the figures below come from the sign-off's power check on it (``power/instances.tsv``, summed by ``scripts/power_by_unit.py``, which was seen to stop on the bad total in ``tests/cases/power_by_unit_bad_number.tsv``), at tt on the workload, against the rebuilt layout of version 1.1. Power rests on the memories' typical-only views and 2.5 mW for each memory, so every figure here is an estimate.
+
+.. code-block:: text
+
+   figure (tt, workload, mW)          1.1       1.2
+   power_mw                        130.144   120.619
+   sequential_power_mw              31.491    24.716
+   clock_power_mw                   14.273    12.639
+   combinational_power_mw           25.678    24.564
+   macro_power_mw                   58.701    58.700
+
+   by unit                  all cells          sdfxtp flops
+                           1.1      1.2       1.1      1.2
+   u_state_loop          14.669   14.673    13.035   13.046
+   u_farrow              13.782   13.679     5.774    5.686
+   u_cordic               5.175    5.156     2.353    2.337
+   u_slew_ctrl            3.603    1.005     3.495    0.651
+   u_writer               3.319    1.753     3.111    1.241
+   u_ingress_fifo         2.210    1.032     2.043    0.714
+   u_regs                 1.001    0.755     0.988    0.720
+   u_ring_node            0.469    0.118     0.458    0.087
+   u_output               0.263    0.264     0.222    0.223
+   memories (Liberty)    36.216   36.209         -        -
+   cells of layout       26.891   23.421         -        -
+
+   clock cells
+   tree buffers          14.237   11.329
+   buffers behind gates       -    0.404
+   clock gates            0.007    0.878
+
+The "all cells" column sums every cell whose name starts with the unit's; cells that layout added (tree, repair and hold buffers) are under "cells of layout", and the 2.5 mW for each memory comes on top of the memories' Liberty figure. The flops of the five gated units fell from 10.10 to 3.41 mW. The clock network fell by 1.63 mW: its tree buffers draw 2.91 mW less, and the gates with the buffers behind them take 1.28 mW of that back.
+
+The goal
+--------
+
+The goal of 120 mW is missed by 0.62 mW. Three plans for the gates and their trees reached a routed layout, each changing the tree plan or the gates' placement rather than a setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plan
+     - power at tt
+     - what it changed
+   * - copies of each gate, on branches of their own, main trees in ``clkbuf_8`` and ``clkbuf_16``
+     - 120.97 mW
+     - the tree plan (the main trees' buffers)
+   * - parts of at most 16 flops
+     - 121.37 mW
+     - the gates' placement (more, smaller parts)
+   * - a ``clkbuf_16`` behind each copy, the ingress branch from the tree's entry, the further changes above
+     - 120.62 mW
+     - the tree plan at the leaves and at the ingress clock
+   * - parts of up to 300 um behind the buffers (205 copies)
+     - not reached
+     - the gates' placement (fewer copies); the main tree came 0.2 ns later and global routing overflowed
+
+What limits the figure:
+
+* The state loop's flops draw 13.05 mW, more than half of the sequential power. They load in every advancing cycle behind the pipeline gate, so the gates reach only its load-enable groups (beam counts and read addresses, about 0.57 mW by the estimate of ``power_01_load_share.rst``). Their gates would need a branch inside the pipeline gate's tree, and no net of that tree was early enough for it.
+* The 360 gate copies and their buffers take 1.28 mW. Fewer, larger parts would give some of it back, but the one try at that (300 um) lost the insertion limit.
+* The trees' own buffers draw 11.33 mW.
+
+The goal stays in ``signoff/swa.toml``, and ``tb/pending`` lists it with the best figure.

@@ -44,3 +44,4 @@ signoff_05_949670a,final,0.107,0.000,0.095,0,0,564620
 release_1.0_be18a3c,final,0.107,0.000,0.095,0,0,564620
 slew_01_414d58c,final,0.107,0.000,0.095,0,0,564635
 release_1.1_6975631,final,0.107,0.000,0.095,0,0,564635
+release_1.2_fef5761,final,0.177,0.000,0.051,0,0,548273
