@@ -226,6 +226,18 @@ With these changes the flow passes all its own checks on the gated design, and t
    buffers behind gates       -    0.404
    clock gates            0.007    0.878
 
+The clock cells of each unit in version 1.2, the gates by their names and the buffers behind them by the gate that drives each (read from the final DEF). The tree buffers serve every unit and are not split by unit; in version 1.1 each unit's clock power lies wholly in them and in its flops' clock pins, which the sdfxtp column counts.
+
+.. code-block:: text
+
+   unit              gates   buffers behind them (mW)
+   u_writer          0.366   0.216
+   u_slew_ctrl       0.240   0.001
+   u_ingress_fifo    0.211   0.185
+   u_regs            0.025   0.001
+   u_ring_node       0.020   0.003
+   u_pipe_gate       0.016   -      (the pipeline gate, also in version 1.1)
+
 The "all cells" column sums every cell whose name starts with the unit's; cells that layout added (tree, repair and hold buffers) are under "cells of layout", and the 2.5 mW for each memory comes on top of the memories' Liberty figure. The flops of the five gated units fell from 10.10 to 3.41 mW. The clock network fell by 1.63 mW: its tree buffers draw 2.91 mW less, and the gates with the buffers behind them take 1.28 mW of that back.
 
 The goal
