@@ -401,7 +401,7 @@ What the sign-off's checks prove of the gates:
 * The equivalence check proves the final netlist, copies and buffers included, equal to the RTL with ``scan_en`` held at 0: each gated flop loads exactly in the cycles in which its RTL enable is true. It does not look at glitches on the gated clocks, which the gates' latches prevent by design.
 * The comparison with the RTL pairs every RTL register with its netlist register, gated or not.
 * The crossing check counts a gated clock in its master's domain, so the gates add no crossing. That no gate sits on a synchronizer or reset synchronizer stage follows from synthesis's exclusion list, which names those stages, which the crossing check does not itself test.
-* In shift, every gate is transparent because its test enable is ``scan_en``, and the scan shift simulation passes through all 16 chains of the final netlist. The sign-off's timing checks each gate's enable for setup and hold in both modes (the clock-gating checks).
+* In shift, every gate is transparent because its test enable is ``scan_en``, and the scan shift simulation passes through all 16 chains of the final netlist. Each gate's enable (GATE) has the cell's own setup and hold checks against its clock. A timer session on the final layout of version 1.2 with the sign-off's parasitics and the functional constraints timed all 361 enables: worst setup slack +3.711 ns at ss, worst hold slack +1.559 ns at ss and +0.464 ns at ff (``runs/signoff_07.rst``). The shift mode's enables were not timed in that session; the hold report finds none of them timed across trees.
 
 Hold
 ~~~~

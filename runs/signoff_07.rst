@@ -28,6 +28,8 @@ The only item not passed is the power goal, 120.62 mW at tt against at most 120,
 * the slew report (``runs/reports/slew_report.txt``): no pin within 15% of the limit;
 * the floorplan check (6 passed, 0 failed), the hand-off views and their checks, and the workload figures.
 
+The clock gates' enables: a timer session in OpenROAD on the final DEF, with the sign-off's SPEF and the functional constraints, timed all 361 GATE pins (the pipeline gate's among them), worst setup slack +3.711 ns at ss, worst hold slack +1.559 ns at ss and +0.464 ns at ff. The shift mode was not timed in that session.
+
 The crossings check passed with the scan outputs' entry naming the units that hold the chains' last flops (``u_ingress_fifo.*``, ``u_ring_node.*``); it prints that entry as listed with a reason and not verified. The equivalence check proved the final netlist, with its 360 gate copies and their buffers, equal to the synthesized netlist and the RTL with ``scan_en`` at 0. The ``rtl`` check passed with 833 of 27,000 compare points on 20,000 random cycles rather than a proof, all arithmetic registers as in version 1.1 (``doc/specification.rst``, Equivalence).
 
 Figures against version 1.1
