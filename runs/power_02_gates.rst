@@ -269,5 +269,6 @@ What limits the figure:
 * The state loop's flops draw 13.05 mW, more than half of the sequential power. They load in every advancing cycle behind the pipeline gate, so the gates reach only its load-enable groups (beam counts and read addresses, about 0.57 mW by the estimate of ``power_01_load_share.rst``). Their gates would need a branch inside the pipeline gate's tree, and no net of that tree was early enough for it.
 * The 360 gate copies and their buffers take 1.28 mW. Fewer, larger parts would give some of it back, but the one try at that (300 um) lost the insertion limit.
 * The trees' own buffers draw 11.33 mW.
+* The repair buffers and resized cells that timing repair added draw about 10.7 mW. A power recovery pass after the route stage's setup repair (giving spare setup slack to smaller cells, with the 0.2 ns setup margin kept) was tried on this layout in a scratch copy: it resized no cell, because the channelizer outputs bound the slack at 0.136 ns on the global routes, and power read 120.59 mW. It was not kept.
 
 The goal stays in ``signoff/swa.toml``, and ``tb/pending`` lists it with the best figure.
