@@ -418,10 +418,11 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SPEFS := $(CORNERS:%=$(ANTENNA_DIR)/%.spef)
 HANDOFF_INPUTS := $(ANTENNA_DIR)/$(DESIGN_NAME).odb $(HANDOFF_SPEFS) flow/handoff.tcl flow/handoff_model.tcl \
-  $(FLOW_INPUTS) $(SHIFT_SDC_FILE)
+  flow/handoff_constraints.tcl $(FLOW_INPUTS) $(SHIFT_SDC_FILE)
 HANDOFF_HOLD_REPORT := hold_report.txt hold_report.tsv
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef _func.sdc _shift.sdc \
-  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)) $(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef $(HANDOFF_CORNERS:%=_func_%.sdc) \
+  $(HANDOFF_CORNERS:%=_shift_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)) \
+  $(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%)
 
 $(HANDOFF_SPEFS): $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
 $(BUILD_DIR)/final/$(DESIGN_NAME).v: $(BUILD_DIR)/final/$(DESIGN_NAME).def ;
@@ -431,12 +432,20 @@ $(HANDOFF_DIR)/work/inputs.sha256: $(HANDOFF_INPUTS) FORCE
 	@sha256sum $(HANDOFF_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# abstract, and the constraints of both modes as timed on the built trees
+# abstract
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/work/inputs.sha256
 	STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(HANDOFF_DIR) $(PNR_TCL) flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/handoff.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).lef ;
+# constraints of each mode as timed on the built trees, one session a corner
+define handoff_constraints
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_%.sdc: $(HANDOFF_DIR)/work/inputs.sha256
+	CONSTRAINTS_MODE=$(1) CONSTRAINTS_CORNER=$$* SDC_FILE=$(2) STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
+	  RESULTS_DIR=$(HANDOFF_DIR) $(PNR_TCL) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/work/sdc_$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/work/sdc_$(1)_$$*.log; exit 1; }
+endef
+$(eval $(call handoff_constraints,func,$(SDC_FILE)))
+$(eval $(call handoff_constraints,shift,$(SHIFT_SDC_FILE)))
 
 # one timing model a corner, each in a session of its own, from constraints without driving cells
 $(HANDOFF_DIR)/work/func_model.sdc: $(HANDOFF_DIR)/work/inputs.sha256
@@ -473,8 +482,8 @@ $(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(REPORT_DIR)/% $(A
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-# checks on the views: the abstract against the netlist and the die, both modes' constraints on the
-# flat block at every corner, and the timing models against flat timing at ss and ff
+# checks on the views: the abstract against the netlist and the die, each mode's constraints of every
+# corner on the flat block, and the timing models against flat timing at ss and ff
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/work/check
 HANDOFF_CHECK_REPORT ?= $(HANDOFF_DIR)/work/handoff_check.txt
@@ -509,7 +518,8 @@ handoff-check: $(MACRO_LEFS) $(MACRO_LIBS)
 handoff_pin_off_edge_ERROR := ^lef check: chn_beam\[0\] at .* is not on one die edge
 handoff_unmatched_port_ERROR := ^sdc check: .*port .chn_valid_q. not found
 handoff_changed_arc_ERROR := ^model check: ss_100C_1v60 chn_sample\[0\] setup: model slack
-HANDOFF_CASES := handoff_pin_off_edge handoff_unmatched_port handoff_changed_arc
+handoff_wrong_corner_reference_ERROR := ^sdc check: shift at ff_n40C_1v95: scan_clk refers to .*, where the mean-arrival rule picks
+HANDOFF_CASES := handoff_pin_off_edge handoff_unmatched_port handoff_changed_arc handoff_wrong_corner_reference
 
 handoff-check-cases:
 	@mkdir -p $(HANDOFF_DIR)/work/cases

@@ -55,10 +55,10 @@ The views of version 1.1 come from the layout built from commit 6975631, whose c
      - timing model of the functional mode, library ``swa_<corner>``, cell ``swa``
      - the router, one session a corner
      - timing with the block as one cell
-   * - ``swa_func.sdc``, ``swa_shift.sdc``
-     - constraints of each mode as the block was timed, with every value resolved
-     - the router, from the routed database with its parasitics
-     - flat timing and the port budgets
+   * - ``swa_func_<corner>.sdc``, ``swa_shift_<corner>.sdc``
+     - constraints of each mode at one corner as the block was timed, with every value resolved
+     - the router, one session a mode and corner, from the routed database with that corner's parasitics
+     - flat timing and the port budgets at that corner
    * - ``hold_report.txt``, ``hold_report.tsv``
      - hold-buffer share by corner and domain pair (``.txt``) and its listing by buffer (``.tsv``)
      - copies of the output of ``make hold-report``
@@ -66,13 +66,13 @@ The views of version 1.1 come from the layout built from commit 6975631, whose c
 
 Signal pins are on met3 at the west and east edges and on met2 at the north and south edges. ``VPWR`` and ``VGND`` are 1.6 um met5 squares where each strap meets the west and east edges, 27.2 um apart for each net.
 
-Each Liberty model is written in a session of its own corner from the block's standard-cell library at that corner (``sky130_fd_sc_hd``, corners ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). The models cover the functional mode only. ``clk_smp``, ``clk_ing`` and ``clk_ring`` have their clock tree delays in the model, and ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low, so these four ports have no arcs. The shift mode is timed flat, from ``swa.v``, the SPEF and ``swa_shift.sdc``. The models are written from constraints without driving cells, so the top level adds its own drivers.
+Each Liberty model is written in a session of its own corner from the block's standard-cell library at that corner (``sky130_fd_sc_hd``, corners ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). The models cover the functional mode only. ``clk_smp``, ``clk_ing`` and ``clk_ring`` have their clock tree delays in the model, and ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low, so these four ports have no arcs. The shift mode is timed flat, from ``swa.v`` with the SPEF and ``swa_shift_<corner>.sdc`` of each corner. The models are written from constraints without driving cells, so the top level adds its own drivers.
 
 The clock-to-output arcs of the models are nominal, so the top level must derate the block's instance by the same 5% for on-chip variation as its own cells (0.95 early, 1.05 late). With that derate the models agree with flat timing of the block within 7.6 ps at ss and 3.3 ps at ff on every port of the channelizer, ingress, epoch and ring interfaces (see the results below). At an input port the model's hold slack can be up to 6.8 ps better than flat timing, so the top level should not spend its hold uncertainty below that. The models keep the arcs from the functional clocks to ``scan_out``, which the functional constraints declare false, and the top level should not time them in the functional mode.
 
 The SRAM macros have only a typical timing view, which the block uses at every corner. The block's constraints derate them by 20% early and by 25% late at ss and 20% late at tt and ff. Every figure that rests on them is an estimate, and so are the arcs of the Liberty models through the memories. A top level that times the block flat needs the same typical views under a library of each corner, as ``build/swa/macros/`` holds them.
 
-The SDC files carry no procedures and need no other file. The port delays of the epoch, ingress and ring ports in ``swa_func.sdc``, and of every port but the resets in ``swa_shift.sdc``, are referenced to a register clock pin inside the block near the mean arrival of their clock (``-reference_pin``). These budgets follow the block's clock tree and hold only in flat timing with ``swa.v``. Library cells are named without their library, so any copy of the views matches. One file serves every corner, so the memories' late derate in it is the 25% of ss.
+The SDC files carry no procedures and need no other file. There is one file for each mode and corner, named after the corner as the SPEF and Liberty files are (``swa_func_ss_100C_1v60.sdc`` and so on). The port delays of the epoch, ingress and ring ports in the functional files, and of every port but the resets in the shift files, are referenced to a register clock pin inside the block near the mean arrival of their clock (``-reference_pin``). The sign-off times one corner at a time and chooses that register from the arrivals of that corner alone, so the register can differ from corner to corner. Each file is therefore written in a session that holds only its own corner, because a session with every corner loaded chooses one register for all of them. The registers are chosen on the parasitics of the SPEF files, and the sign-off, which extracts the layout again, can choose a neighbouring register of nearly the same arrival. These budgets follow the block's clock tree and hold only in flat timing with ``swa.v`` and the SPEF of the same corner. Library cells are named without their library, so any copy of the views matches. The memories' late derate in each file is that of its corner, 25% at ss and 20% at tt and ff.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
@@ -89,13 +89,13 @@ Checks on the views
      - the technology LEF and ``swa.lef`` alone, the die of ``final/swa.def`` and the ports of ``swa.v``
      - the LEF holds the one macro ``swa``, of the die's size; every port bit of ``swa.v`` is a pin of the same direction and the only other pins are ``VPWR`` and ``VGND``; each shape of a signal pin lies on one die edge, the edge that ``pin_edges`` in ``flow/settings.tcl`` plans for the port, on met3 at the west and east edges and on met2 at the north and south edges; each supply shape lies on met5 at the west or east edge, and both nets have shapes at both edges
    * - constraints
-     - ``swa.v``, the SPEF of each corner and each mode's SDC, in six sessions
-     - reading prints no warning (an object that matches nothing, a parasitic net that the timer passes by) and ``check_setup`` prints nothing; the worst setup and hold slack are reported, not judged
+     - ``swa.v`` with the SPEF and the SDC of each mode at each corner, in six sessions
+     - reading prints no warning (an object that matches nothing, a parasitic net that the timer passes by) and ``check_setup`` prints nothing; every ``-reference_pin`` is the register that the sign-off's mean-arrival rule (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``) picks for its clock in that session, and a file that names another is reported with the difference of their clock arrivals in ps; the worst setup and hold slack are reported, not judged
    * - timing models
-     - at ss and at ff, ``swa.v`` with its SPEF, and the model as the one cell of a wrapper over ``swa.lef``, both with ``swa_func.sdc``
+     - at ss and at ff, ``swa.v`` with its SPEF, and the model as the one cell of a wrapper over ``swa.lef``, both with the functional SDC of that corner
      - every port of the channelizer, ingress, epoch and ring interfaces is timed in both views with the same clocks, and the worst setup and hold slack at the port differ by at most 10 ps
 
-The model has no register clock pin inside, so both views of the model check read ``swa_func.sdc`` with every ``-reference_pin`` taken out, and the port delays then refer to the clock at the port. With the same delays, drivers and loads in both views, a difference of slack is a difference of arrival at an output port or of required time at an input port. The constraints' 5% derate applies to the model's instance as it would at the top level. The 10 ps tolerance covers what the model leaves out: it lumps the wire behind each port into the pin capacitance, where flat timing drives the wire's resistance, and it interpolates between characterized slews. It is a fifth of the 50 ps hold uncertainty.
+The model has no register clock pin inside, so both views of the model check read the functional SDC of their corner with every ``-reference_pin`` taken out, and the port delays then refer to the clock at the port. With the same delays, drivers and loads in both views, a difference of slack is a difference of arrival at an output port or of required time at an input port. The constraints' 5% derate applies to the model's instance as it would at the top level. The 10 ps tolerance covers what the model leaves out: it lumps the wire behind each port into the pin capacitance, where flat timing drives the wire's resistance, and it interpolates between characterized slews. It is a fifth of the 50 ps hold uncertainty.
 
 The checks do not read the GDS, the hold report or the typical model, and they do not judge slack, antenna areas or pin spacing. The GDS is the file that sign-off's DRC and LVS read, and the hold report applies its own targets.
 
@@ -202,8 +202,13 @@ The faulty views below were made from the views of the layout of version 1.1 and
      - ``chn_beam[0]`` moved 2 um in from the east edge in ``swa.lef``
      - ``lef check: chn_beam[0] at (1966.200 907.310) is not on one die edge``
    * - ``handoff_unmatched_port``
-     - the load of ``chn_valid`` set on ``chn_valid_q`` in ``swa_func.sdc``
+     - the load of ``chn_valid`` set on ``chn_valid_q`` in ``swa_func_ss_100C_1v60.sdc``
      - ``sdc check: [WARNING STA-0366] port 'chn_valid_q' not found. Near it: chn_valid.``
    * - ``handoff_changed_arc``
      - both clock-to-output rise tables of ``chn_sample[0]`` 20 ps longer in ``swa_ss_100C_1v60.lib``
      - ``model check: ss_100C_1v60 chn_sample[0] setup: model slack 0.0345 ns, flat 0.0572 ns, -22.7 ps``
+   * - ``handoff_wrong_corner_reference``
+     - the shift constraints of ss handed as ``swa_shift_ff_n40C_1v95.sdc``
+     - ``sdc check: shift at ff_n40C_1v95: scan_clk refers to u_regs.sched_read_q[24]$_DFFE_PP_/CLK in 252 port delays, where the mean-arrival rule picks u_writer.gen_beam[6].consumed_seen[9]$_SDFFE_PP0P_/CLK, and the clock reaches the file's pin 8.4 ps later than that one``
+
+The case ``handoff_wrong_corner_reference`` came with the constraints of each corner and ran on the views of version 1.2.

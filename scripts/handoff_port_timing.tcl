@@ -11,7 +11,7 @@ set netlist $views/$design.v
 set lef $views/$design.lef
 set model $views/${design}_$corner.lib
 set parasitics $views/${design}_$corner.spef
-set constraints $views/${design}_func.sdc
+set constraints $views/${design}_func_$corner.sdc
 if {$view ni {flat model}} {
   fail "no view $view, only flat and model"
 }

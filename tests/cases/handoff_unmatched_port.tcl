@@ -1,5 +1,5 @@
 # the load of chn_valid set on a port of another name
-set file $env(CASE_VIEWS)/swa_func.sdc
+set file $env(CASE_VIEWS)/swa_func_ss_100C_1v60.sdc
 set channel [open $file]
 set text [read $channel]
 close $channel
