@@ -536,6 +536,38 @@ handoff-check-cases:
 	    echo "$(case): failed without its message, see $$log"; exit 1; \
 	  fi;)
 
+# power, area and setup slack by class of cell, from the sign-off's power table at tt and the slow
+# corner's parasitics of the same layout
+POWER_CLASSES_DIR ?= $(BUILD_DIR)/reports/power_classes
+POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
+POWER_LAYOUT ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
+POWER_STAGES := floorplan scan_swap global_place scan_stitch place cts repair route eco slew antenna
+POWER_CLASSES = python3 scripts/power_classes.py --power $(1) --slack $(POWER_CLASSES_DIR)/cell_slack.tsv \
+  --synth $(NETLIST) --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(foreach stage,$(POWER_STAGES),--stage $(stage)=$(BUILD_DIR)/$(stage)/$(DESIGN_NAME).def) \
+  $(foreach stage,repair route eco,--hold $(BUILD_DIR)/$(stage)/hold_buffers.tsv)
+
+.PHONY: power-classes power-classes-cases
+power-classes: $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(POWER_CLASSES_DIR)
+	SLACK_CORNER=ss_100C_1v60 SLACK_LAYOUT=$(POWER_LAYOUT) SLACK_PARASITICS=$(POWER_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  SLACK_RESULT=$(POWER_CLASSES_DIR)/cell_slack.tsv timeout 1800 openroad -no_splash -exit -threads $(THREADS) \
+	  scripts/cell_slack.tcl > $(POWER_CLASSES_DIR)/cell_slack.log 2>&1 \
+	  || { tail -5 $(POWER_CLASSES_DIR)/cell_slack.log; exit 1; }
+	$(call POWER_CLASSES,$(POWER_SIGNOFF_DIR)/power/instances.tsv) | tee $(POWER_CLASSES_DIR)/power_classes.txt
+
+# a power table with a line that does not parse must stop the script
+power-classes-cases:
+	@mkdir -p $(POWER_CLASSES_DIR)
+	@sed '3s/\t[^\t]*$$/\tnone/' $(POWER_SIGNOFF_DIR)/power/instances.tsv > $(POWER_CLASSES_DIR)/bad_number.tsv
+	@if $(call POWER_CLASSES,$(POWER_CLASSES_DIR)/bad_number.tsv) > $(POWER_CLASSES_DIR)/bad_number.log 2>&1; then \
+	  echo "bad_number: passed, but must fail"; exit 1; \
+	elif grep -q "is not a number" $(POWER_CLASSES_DIR)/bad_number.log; then \
+	  echo "bad_number: failed as it must: $$(tail -1 $(POWER_CLASSES_DIR)/bad_number.log)"; \
+	else \
+	  echo "bad_number: failed without its message, see $(POWER_CLASSES_DIR)/bad_number.log"; exit 1; \
+	fi
+
 # landing checks, and the whole sign-off from the RTL to GDS
 .PHONY: ci signoff
 ci:
