@@ -64,6 +64,7 @@ slew_INPUT := $(BUILD_DIR)/eco/$(DESIGN_NAME).odb
 # from the clock trees on, the shift mode is timed beside the functional one
 $(foreach name,cts repair route eco slew,$(eval $(name)_FILES := $(SHIFT_SDC_FILE)))
 slew_FILES += $(BUILD_DIR)/slew/ss_open.spef $(BUILD_DIR)/slew/slew_pins.tsv
+route_FILES += flow/recover.tcl
 
 define stage
 $(BUILD_DIR)/$(1)/inputs.sha256: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_INPUTS) $$($(1)_FILES) FORCE

@@ -125,6 +125,55 @@ foreach pin [concat $write_clock_pins $output_clock_pins] {
 # muxes. It delays the branches of the shorter trees, so that in shift the crossings between trees
 # become hold paths without a skew of a whole tree. The pipeline clock gate is not copied, because
 # the sign-off's comparison with the RTL finds no partner for a copy.
+# worst slew at tt on the pins that the given cell drives
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    with_output_to_variable text [list report_slews -scenes tt -digits 4 \
+      [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+# Each clock buffer starts at the weakest of the given cells and grows a step at a time while a pin
+# that it drives sees more than the target slew at tt on the placement's wire estimates.
+proc size_for_slew {name insts cells target} {
+  foreach inst $insts {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $cells 0]]
+  }
+  for {set round 1} {$round <= [llength $cells]} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set grown 0
+    set worst 0.0
+    foreach inst $insts {
+      set slew [load_slew $inst]
+      set index [lsearch -exact $cells [[$inst getMaster] getName]]
+      if {$slew > $target && $index < [llength $cells] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $cells $index+1]]
+        incr grown
+      } else {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$grown == 0} {
+      break
+    }
+  }
+  set sizes [dict create]
+  foreach inst $insts {
+    dict incr sizes [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+  }
+  puts [format "%s: %d buffers sized for %.3f ns at tt (%s), worst %.3f ns" $name [llength $insts] $target \
+    [join [lmap {cell count} $sizes {list $count $cell}] ", "] $worst]
+}
+
 # inferred clock gates
 # A gate's registers can spread over a millimetre (a beam's held word runs from the FIFO to the beam's
 # memory), too far for one gate to drive them as a leaf. Each group is cut in two across its longer
@@ -588,6 +637,26 @@ dict for {source_net gate_clocks} $gates_by_source {
   lappend gate_branches [list $name $root $gate_clocks $clock]
   puts "$name: [llength $gate_clocks] gates on $clock from [$source_net getName]"
 }
+# Each gate copy drives only its leaf buffer, so it takes the smallest gate cell. It changes only
+# once its branch is built, because the tree builder sizes the gates it drives, and it clusters the
+# main trees' registers differently beside other gate cells.
+foreach branch $gate_branches {
+  lassign $branch name root gate_clocks clock
+  if {$clock in $gate_copy_cell_clocks} {
+    foreach gate_clock $gate_clocks {
+      [$gate_clock getInst] swapMaster [[ord::get_db] findMaster $gate_copy_cell]
+    }
+  }
+}
+detailed_placement
+
+# leaf buffers behind the gates, once their branches carry the clock
+if {$gate_count > 0} {
+  size_for_slew "buffers behind the gates" [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_gate_* [$inst getName]] ? $inst : [continue]}
+  }] $gate_leaf_cells $clock_leaf_slew_ns
+}
+
 # Each gate branch is aimed at the other registers of its tree. A slower tree whose gated registers
 # still come late is itself delayed to meet them, ahead of the first buffer after its mux.
 proc free_sinks {clock} {
@@ -633,7 +702,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set new_mean [mean_arrival $register_sinks]
   puts [format "registers of the main tree: %.3f ns mean arrival at ss with the branches" $new_mean]
-  if {abs($new_mean - $register_mean) <= $delay_tolerance_ns} {
+  if {abs($new_mean - $register_mean) <= $branch_mean_tolerance_ns} {
     break
   }
   set register_mean $new_mean

@@ -25,6 +25,13 @@ set repair_margin 15
 global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# power recovery, then the limits again for the smaller cells
+source [file dirname [info script]]/recover.tcl
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+report_clock_slack ss ff
+report_design_area
+
 set before [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
 record_hold_buffers $results/hold_buffers.tsv {func shift} $before

@@ -86,11 +86,24 @@ set gate_group_max 32
 set gate_group_span_um 150
 # buffer between each gate and its registers, for the clock pins' edge
 set gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
+# Each gate copy drives only the input of its leaf buffer, so the sample clock's copies take the
+# smallest gate. The ingress and ring trees wait for their gated registers with delay stages ahead
+# of the whole tree, so a slower gate there makes every register later: the ring's input registers
+# then missed shift hold by 0.04 ns at ss.
+set gate_copy_cell sky130_fd_sc_hd__sdlclkp_1
+set gate_copy_cell_clocks {clk_smp}
+# The leaf buffers behind the gates take the weakest of these cells that keeps the estimated slew
+# at their clock pins within the target at tt, which leaves the sign-off's limit of 0.15 ns room
+# for the routed wires.
+set gate_leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_slew_ns 0.10
 set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
 set free_memory_clock_count 9
-set output_clock_lead_ns 0.24
+# The lead was 0.24 ns in version 1.2, where the outputs' shift hold at ff read -0.001 ns in the
+# router's timer on the hand-off views; 0.21 ns gives that reading margin for 0.03 ns of output setup.
+set output_clock_lead_ns 0.21
 # The nine write clock pins spread about 0.4 ns among themselves, so their mean leads the registers'
 # to keep the latest inside the insertion limit. The writer's paths into them have nanoseconds of setup.
 # With the clock gates, sign-off read the east column's write clocks up to 0.44 ns after the west's,
@@ -120,6 +133,11 @@ set delay_trunk_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set delay_tolerance_ns 0.06
 # a gate branch may end later than its target, up to this, where even no stage is too late
 set gate_branch_tolerance_ns 0.15
+# The branches are aimed again until the main tree's mean stays within this of the mean they were
+# aimed at. With the smaller gate cells the branches moved the mean by 0.057 ns, within the stage
+# tolerance above, and the output registers then led the mean by 0.06 ns more than planned, which
+# cost their shift hold.
+set branch_mean_tolerance_ns 0.02
 
 # timing repair
 set setup_margin 0.2
@@ -128,6 +146,15 @@ set hold_margin 0.15
 # a buffer for shift hold at their ports costs the functional output budget.
 set shift_hold_margin 0.05
 set route_hold_margin 0.05
+# Power recovery on the route stage's global routes: a cell steps down a drive strength where its
+# worst path keeps this much slack beyond the setup margin, up to three steps. Its outputs stay
+# under 0.3 ns of slew, 60% of the constraints' limit, and drivers of nets that spread over 150 um
+# keep their sizes: the estimates read slews on long routes along the memories up to 0.17 ns lower
+# than the slew stage's extraction, and the slew ECO then had nets it could not split.
+set recover_guard_ns 0.1
+set recover_rounds 3
+set recover_slew_ns 0.3
+set recover_span_um 150
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 # Slew and load kept in hand by the ECO's repair, in percent, where the design has inferred gates.
