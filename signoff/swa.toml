@@ -16,6 +16,11 @@ gds = "build/swa/$stage/swa.gds"
 figure = "power_mw"
 max = 120.0
 
+# power and area recovery by sizing: the recovery must not grow the cells' area beyond that of version 1.2
+[[goal]]
+figure = "cell_area_um2"
+max = 548273.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
