@@ -26,7 +26,7 @@ In shift mode (``scan_mode`` and ``scan_en`` high) ``scan_clk`` drives all three
 Hand-off views
 --------------
 
-The views of version 1.1 come from the layout built from commit 6975631, whose clean-checkout sign-off and release run are in ``runs/signoff_06.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
+The views of version 1.3 come from the layout built from commit 1b642fa, whose clean-checkout sign-off, release run and hand-off checks are in ``runs/signoff_08.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ The checks do not read the GDS, the hold report or the typical model, and they d
 Results
 ~~~~~~~
 
-The checks ran on the views of the layout of version 1.1, in ``make signoff`` from a clean checkout of commit 6975631, and again by ``make handoff-check`` after the release run on the same build (``runs/signoff_06.rst``). Both gave the figures below.
+The figures below are those of the views of version 1.1, from ``make signoff`` on a clean checkout of commit 6975631 and ``make handoff-check`` after its release run (``runs/signoff_06.rst``). The checks of version 1.3's views, with the constraints of each corner, are recorded in ``runs/signoff_08.rst``.
 
 The abstract check found the macro ``swa`` of 1969.000 um by 1863.100 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 68 ``VPWR`` and 68 ``VGND`` shapes on met5 at each of the west and east edges.
 

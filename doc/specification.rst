@@ -327,9 +327,9 @@ Clock trees
 ``clk_smp`` enters at the middle of the east edge. Its clock mux stands beside the pin, and the tree builder buffers the trunk to the pipeline clock gate (``sdlclkp_4``) in the spine, below which a balanced tree reaches the pipeline's flops and the memories' read clocks. The free-clock registers hang from the trunk ahead of the gate. ``clk_ing``'s tree covers the ingress FIFO in the spine's west half and the ingress port registers at the west edge, and ``clk_ring``'s the north end of the spine. Two groups of ``clk_smp`` sinks get branches of their own after the main tree:
 
 * The write clocks of the beam memories lie on the die's outer faces, a millimetre and more from the spine, and the schedule memory's register port at the north end. All nine are on the free clock. In one tree these pins would set the latency, and every register would be padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to 0.1 ns before the registers' mean, so that the latest of the nine stays within the insertion limit. The writer's paths into them have nanoseconds of setup slack.
-* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which is aimed 0.24 ns ahead of the registers' mean at ss on the clock stage's estimate. The main tree gains more than this branch from routing, so at sign-off the lead is 0.39 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
+* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which is aimed 0.21 ns ahead of the registers' mean at ss on the clock stage's estimate (0.24 ns up to version 1.2). The main tree gains more than this branch from routing, so at sign-off the lead is 0.39 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
 
-The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each, then trims the strength of every buffer but the one on the trunk, from the root back. The branches load the trunk and make the main tree later, so the stage measures the registers' mean again with both branches in place and builds both chains anew for it, until the mean moves by less than 0.04 ns.
+The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each, then trims the strength of every buffer but the one on the trunk, from the root back. The branches load the trunk and make the main tree later, so the stage measures the registers' mean again with both branches in place and builds both chains anew for it, until the mean moves by less than 0.02 ns.
 
 .. list-table:: Clock trees on the sign-off's extraction of the release layout (``runs/signoff_06.rst``), midway between early and late arrival (ns)
    :header-rows: 1
@@ -394,7 +394,7 @@ Apart from the pipeline gate, a register with a load enable is a scan flop that 
 
 From version 1.2, synthesis infers an ``sdlclkp_4`` for each enable of two bits or more, up to 32 bits a gate, and drops the multiplexers (``CLOCK_GATES=0`` leaves the gates out). Synchronizer and reset synchronizer stages, the groups that load in every cycle and the state loop, which the pipeline gate already clocks, get none. Synthesis ties the test enable low, and the scan swap joins it to ``scan_en``, so every gate is open in shift and the chains pass through the gated flops. The memories' clock pins are never gated.
 
-The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um and gives each part a copy of its gate, with a ``clkbuf_16`` between the copy and its flops for the clock pins' edge. The copies are fed from branches of their own, aimed at the mean arrival of their tree's registers: the sample clock's branch starts at the end of the trunk, the ingress clock's at the tree's entry buffer in the spine, and the ring clock's beside its mux. Where a slower tree's gated registers still come late, the rest of that tree is delayed to meet them. With the gates, the main trees are built from ``clkbuf_8`` and ``clkbuf_16`` alone (``runs/power_02_gates.rst``).
+The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um and gives each part a copy of its gate, with a clock buffer between the copy and its flops for the clock pins' edge. From version 1.3 the buffer is the weakest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that keeps 0.10 ns of estimated slew at its flops' clock pins at tt, and the sample clock's copies are ``sdlclkp_1``, since each drives only its buffer. The ingress and ring copies keep ``sdlclkp_4``, because a slower gate there delays the whole tree (``runs/power_03_sizing.rst``). The copies are fed from branches of their own, aimed at the mean arrival of their tree's registers: the sample clock's branch starts at the end of the trunk, the ingress clock's at the tree's entry buffer in the spine, and the ring clock's beside its mux. Where a slower tree's gated registers still come late, the rest of that tree is delayed to meet them. With the gates, the main trees are built from ``clkbuf_8`` and ``clkbuf_16`` alone (``runs/power_02_gates.rst``).
 
 What the sign-off's checks prove of the gates:
 
@@ -402,6 +402,11 @@ What the sign-off's checks prove of the gates:
 * The comparison with the RTL pairs every RTL register with its netlist register, gated or not.
 * The crossing check counts a gated clock in its master's domain, so the gates add no crossing. That no gate sits on a synchronizer or reset synchronizer stage follows from synthesis's exclusion list, which names those stages, which the crossing check does not itself test.
 * In shift, every gate is transparent because its test enable is ``scan_en``, and the scan shift simulation passes through all 16 chains of the final netlist. Each gate's enable (GATE) has the cell's own setup and hold checks against its clock. A timer session on the final layout of version 1.2 with the sign-off's parasitics and the functional constraints timed all 361 enables: worst setup slack +3.711 ns at ss, worst hold slack +1.559 ns at ss and +0.464 ns at ff (``runs/signoff_07.rst``). The shift mode's enables were not timed in that session; the hold report finds none of them timed across trees.
+
+Sizing for power
+~~~~~~~~~~~~~~~~
+
+From version 1.3 the route stage recovers power and area after its setup repair, on the global routes (``flow/recover.tcl``). A cell whose own worst setup path at ss keeps 0.1 ns beyond the 0.2 ns margin steps down one drive strength, and it goes back if that path then falls under the margin. Each cell is judged by its own slack, so the channelizer outputs, whose slack the clock tree sets, hold back no other path. Outputs stay under 0.3 ns of estimated slew, and the drivers of memory pins, of ports and of nets spread over 150 um keep their sizes, because the estimates read long routes low. Clock cells and clock gates are not touched. The measurement by class that chose these steps, the attempts and the figures are in ``runs/power_03_sizing.rst``.
 
 Hold
 ~~~~
@@ -439,7 +444,9 @@ The hold report times an output's hold as the sign-off does, against the early c
      - +0.058
      - -0.030
 
-The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold is ``chn_beam[2]`` at ff, +0.051 ns.
+The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold on version 1.2 is ``chn_beam[2]`` at ff, +0.051 ns.
+
+In version 1.3 the output registers are aimed 0.21 ns ahead of the mean in place of 0.24 ns. The sign-off's worst shift output hold is then +0.137 ns at tt and +0.062 ns at ff (``chn_sample[19]``), and the hand-off constraint check, in the router's timer, which takes the late arrival at the reference register less the common path, reads +0.058 and +0.007 ns, where version 1.2's views read -0.006 ns at ff. The reading against the mean was not timed on version 1.3. Lifting it by the 0.030 ns it lacked at ff on version 1.2 would need about twice that at ss from the output setup margin, since the clock and data delays at ff are about half those at ss, and would take output setup at ss to about +0.1 ns. The lead was therefore cut only as far as the router's reading needed.
 
 The crossings that shift times end as follows (endpoints at ss).
 
@@ -504,8 +511,10 @@ The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that com
 Release
 -------
 
+Version 1.3 is built from commit 1b642fa and is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_08.rst``). It sizes cells for power and area (Sizing for power, Clock gating) with the RTL of version 1.2 and draws 119.98 mW at tt with 540,148 um2 of cells.
+
 Version 1.2 is built from commit fef5761 and released without sign-off: it adds the clock gates of the Clock gating section, with the RTL of version 1.1, and draws 120.62 mW at tt against the power goal of 120 mW, which stays open. Every other check of the sign-off and every project script passed on it from a clean checkout (``runs/signoff_07.rst``).
 
-Version 1.1 is built from commit 6975631 and is signed off. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. It draws 130.1 mW; the power goal was set after it.
+Version 1.1 is built from commit 6975631 and was signed off before the power goal was set. Its clean-checkout run, the release run and the hand-off checks are recorded in ``runs/signoff_06.rst``. It draws 130.1 mW; the power goal was set after it.
 
 Version 1.0 was built from commit 949670a and released without sign-off, with two nets up to 9 ps over the slew limit at ss (``runs/signoff_05.rst``). Version 1.1 keeps its RTL, constraints and layout up to the ECO stage, and adds the slew stage.
