@@ -47,7 +47,7 @@ $(foreach macro,$(MACROS),$(foreach corner,$(CORNERS),$(eval $(call macro_lib,$(
 
 # layout stages, each rerun when the content of its inputs changes
 FLOW_INPUTS := $(FLOW_SETTINGS) $(PNR_HOOKS) $(CELL_LEF) flow/load.tcl flow/report.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
-STAGES := floorplan pdn scan_swap global_place scan_stitch place cts repair route eco slew
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts spares repair route eco slew
 
 floorplan_INPUT := $(NETLIST)
 pdn_INPUT := $(BUILD_DIR)/floorplan/$(DESIGN_NAME).odb
@@ -56,7 +56,8 @@ global_place_INPUT := $(BUILD_DIR)/scan_swap/$(DESIGN_NAME).odb
 scan_stitch_INPUT := $(BUILD_DIR)/global_place/$(DESIGN_NAME).odb
 place_INPUT := $(BUILD_DIR)/scan_stitch/$(DESIGN_NAME).odb
 cts_INPUT := $(BUILD_DIR)/place/$(DESIGN_NAME).odb
-repair_INPUT := $(BUILD_DIR)/cts/$(DESIGN_NAME).odb
+spares_INPUT := $(BUILD_DIR)/cts/$(DESIGN_NAME).odb
+repair_INPUT := $(BUILD_DIR)/spares/$(DESIGN_NAME).odb
 route_INPUT := $(BUILD_DIR)/repair/$(DESIGN_NAME).odb
 eco_INPUT := $(BUILD_DIR)/route/$(DESIGN_NAME).odb
 slew_INPUT := $(BUILD_DIR)/eco/$(DESIGN_NAME).odb
@@ -65,6 +66,15 @@ slew_INPUT := $(BUILD_DIR)/eco/$(DESIGN_NAME).odb
 $(foreach name,cts repair route eco slew,$(eval $(name)_FILES := $(SHIFT_SDC_FILE)))
 slew_FILES += $(BUILD_DIR)/slew/ss_open.spef $(BUILD_DIR)/slew/slew_pins.tsv
 route_FILES += flow/recover.tcl
+spares_FILES := $(BUILD_DIR)/spares/plan.tsv
+
+# islands of spare cells over the rows, by the settings, for the spare stage to create
+$(BUILD_DIR)/spares/plan.tsv: $(BUILD_DIR)/cts/$(DESIGN_NAME).def flow/spare_plan.py $(FLOW_SETTINGS) $(CELL_LEF)
+	@mkdir -p $(@D)
+	python3 flow/spare_plan.py --def $< --lef $(CELL_LEF) --settings $(FLOW_SETTINGS) --out $@.new > $(@D)/plan.log 2>&1 \
+	  || { cat $(@D)/plan.log; exit 1; }
+	@cat $(@D)/plan.log
+	mv $@.new $@
 
 define stage
 $(BUILD_DIR)/$(1)/inputs.sha256: $$($(1)_INPUT) flow/$(1).tcl $(FLOW_INPUTS) $$($(1)_FILES) FORCE
@@ -190,6 +200,26 @@ check-flow-cases: $(NETLIST)
 	  else \
 	    echo "$(case): failed without $($(case)_ERROR), see $$log"; exit 1; \
 	  fi;)
+
+# spare cells of the routed layout against their plan, and a layout without one island, which must fail
+SPARE_CHECK = python3 scripts/spare_check.py --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --settings $(FLOW_SETTINGS)
+SPARE_REPORT ?= $(BUILD_DIR)/reports/spare_check.txt
+
+.PHONY: spare-check spare-check-cases
+spare-check: $(BUILD_DIR)/final/$(DESIGN_NAME).def
+	@mkdir -p $(dir $(SPARE_REPORT))
+	$(SPARE_CHECK) --def $< --report $(SPARE_REPORT)
+
+spare-check-cases: $(BUILD_DIR)/final/$(DESIGN_NAME).def
+	@mkdir -p $(BUILD_DIR)/cases
+	@tests/cases/spare_island_removed.py $< $(BUILD_DIR)/cases/spare_island_removed.def
+	@if $(SPARE_CHECK) --def $(BUILD_DIR)/cases/spare_island_removed.def > $(BUILD_DIR)/cases/spare_island_removed.log 2>&1; then \
+	  echo "spare_island_removed: passed, but must fail"; exit 1; \
+	elif grep -q "^spare check: FAIL .* cells in the regions lie beyond" $(BUILD_DIR)/cases/spare_island_removed.log; then \
+	  echo "spare_island_removed: failed as it must: $$(grep -m 1 '^spare check: FAIL' $(BUILD_DIR)/cases/spare_island_removed.log)"; \
+	else \
+	  echo "spare_island_removed: failed without its message, see $(BUILD_DIR)/cases/spare_island_removed.log"; exit 1; \
+	fi
 
 # the workload's figures on the RTL and both netlists, and the activity that power used
 WORKLOAD_FIGURES := python3 scripts/workload_figures.py
@@ -370,6 +400,26 @@ hold-report-cases:
 	@rm -f $(HOLD_CASES:%=$(REPORT_DIR)/cases/%.log)
 	$(call report_cases,$(HOLD_CASES))
 
+# the functional outputs' shift hold against the mean clock arrival at the tester's reference register,
+# which the port budgets count from, at tt and ff on the sign-off's parasitics
+OUTPUT_HOLD_CORNERS := tt_025C_1v80 ff_n40C_1v95
+OUTPUT_HOLD_PORTS := chn_*
+OUTPUT_HOLD_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+
+# a SPEF of another layout would still read, so the sign-off's must be newer than the layout
+.PHONY: output-hold
+output-hold: $(BUILD_DIR)/final/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(REPORT_DIR)/output_hold
+	@for corner in $(OUTPUT_HOLD_CORNERS); do \
+	  test $(OUTPUT_HOLD_PARASITICS)/$$corner.spef -nt $< \
+	    || { echo "output hold: $(OUTPUT_HOLD_PARASITICS)/$$corner.spef is missing or older than $<"; exit 1; }; \
+	  HOLD_CORNER=$$corner HOLD_LAYOUT=$< HOLD_SPEF=$(OUTPUT_HOLD_PARASITICS)/$$corner.spef \
+	    HOLD_SDC=$(SHIFT_SDC_FILE) HOLD_PORTS='$(OUTPUT_HOLD_PORTS)' \
+	    $(HOLD_TIMER) scripts/output_hold_mean.tcl > $(REPORT_DIR)/output_hold/$$corner.log 2>&1 \
+	    || { grep '^output hold:' $(REPORT_DIR)/output_hold/$$corner.log || tail -5 $(REPORT_DIR)/output_hold/$$corner.log; exit 1; }; \
+	  sed -n '/^output hold: shift/,/^output hold: worst/p' $(REPORT_DIR)/output_hold/$$corner.log; \
+	done | tee $(REPORT_DIR)/output_hold.txt
+
 # slews at the slow corner on the sign-off's parasitics, the pins within 15% of the limit by kind
 SLEW_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics/ss_100C_1v60.spef
 slew-report slew-report-cases: THREADS = 4
@@ -537,12 +587,101 @@ handoff-check-cases:
 	    echo "$(case): failed without its message, see $$log"; exit 1; \
 	  fi;)
 
+# metal-only ECO with spare cells, rehearsed on the final layout
+# The edit rewires spares by the change list. The router then works in a scratch session where every
+# other net is held as special wiring, since it moves neighbours and clock trunks whatever their wire
+# type, and only the touched nets' routing is spliced into the patched layout.
+ECO_NAME ?= eco_rehearsal
+ECO_CHANGES ?= eco/rehearsal/changes.tsv
+ECO_START ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
+ECO_DIR := $(BUILD_DIR)/$(ECO_NAME)
+ECO_WORK := $(ECO_DIR)/work
+ECO_EDIT_INPUTS := $(ECO_START) $(ECO_CHANGES) flow/eco_edit.tcl $(FLOW_SETTINGS) $(CELL_LEF) $(MACRO_LEFS)
+ECO_ROUTE_INPUTS := $(ECO_WORK)/patched.def $(ECO_WORK)/touched_nets.tsv flow/eco_route.tcl $(FLOW_SETTINGS) \
+  $(CELL_LEF) $(MACRO_LEFS)
+
+eco-rehearsal eco-rehearsal-timing eco-splice-cases: THREADS = 4
+
+$(ECO_WORK)/edit.sha256: $(ECO_EDIT_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_EDIT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_WORK)/patched.def: $(ECO_WORK)/edit.sha256
+	START_DEF=$(ECO_START) CHANGES_FILE=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) $(PNR_TCL) flow/eco_edit.tcl \
+	  > $(ECO_WORK)/edit.log 2>&1 || { tail -20 $(ECO_WORK)/edit.log; exit 1; }
+	@grep '^eco edit:' $(ECO_WORK)/edit.log
+
+$(ECO_WORK)/touched_nets.tsv $(ECO_WORK)/spares_used.tsv $(ECO_WORK)/$(DESIGN_NAME).v: $(ECO_WORK)/patched.def ;
+
+$(ECO_WORK)/route.sha256: $(ECO_ROUTE_INPUTS) FORCE
+	@sha256sum $(ECO_ROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_WORK)/routed.def: $(ECO_WORK)/route.sha256
+	PATCHED_DEF=$(ECO_WORK)/patched.def TOUCHED_NETS=$(ECO_WORK)/touched_nets.tsv ECO_WORK=$(ECO_WORK) \
+	  $(PNR_TCL) flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	@grep '^eco route:' $(ECO_WORK)/route.log
+
+ECO_SPLICE = python3 flow/eco_splice.py --start $(ECO_START) --touched $(ECO_WORK)/touched_nets.tsv
+
+$(ECO_DIR)/$(DESIGN_NAME).def: $(ECO_WORK)/routed.def $(ECO_WORK)/patched.def $(ECO_WORK)/touched_nets.tsv \
+  $(ECO_START) flow/eco_splice.py
+	$(ECO_SPLICE) --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def --out $@
+
+$(ECO_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/$(DESIGN_NAME).def $(ECO_WORK)/$(DESIGN_NAME).v
+	cp $(ECO_WORK)/$(DESIGN_NAME).v $@
+
+$(ECO_DIR)/$(DESIGN_NAME).gds: $(ECO_DIR)/$(DESIGN_NAME).def flow/stream.py $(MACRO_LEFS)
+	klayout -b -r flow/stream.py -rd design=$(DESIGN_NAME) -rd def_file=$< -rd gds_file=$@ \
+	  -rd layer_map=$(STREAM_MAP) -rd lef_files="$(STREAM_LEFS)" -rd cell_layouts="$(STREAM_LAYOUTS)" 2>&1 | tee $(@D)/stream.log
+
+.PHONY: eco-rehearsal eco-rehearsal-timing eco-splice-cases
+eco-rehearsal: $(addprefix $(ECO_DIR)/$(DESIGN_NAME),.def .v .gds)
+
+# setup at ss and hold at ff and tt through each touched signal net, and the arrivals at the clock leaf
+# that took the spare flop, on both layouts extracted alike
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+ECO_TIMING_before := $(ECO_START)
+ECO_TIMING_after := $(ECO_DIR)/$(DESIGN_NAME).def
+
+eco-rehearsal-timing: $(ECO_DIR)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(ECO_TIMING_DIR)
+	@$(foreach layout,before after, \
+	  LAYOUT_DEF=$(ECO_TIMING_$(layout)) TOUCHED_NETS=$(ECO_WORK)/touched_nets.tsv TIMING_WORK=$(ECO_TIMING_DIR)/$(layout) \
+	  TIMING_RESULT=$(ECO_TIMING_DIR)/$(layout).tsv $(PNR_TCL) scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(layout).log 2>&1 \
+	  || { grep '^eco timing:' $(ECO_TIMING_DIR)/$(layout).log || tail -5 $(ECO_TIMING_DIR)/$(layout).log; exit 1; };)
+	python3 scripts/eco_timing_table.py $(ECO_TIMING_DIR)/before.tsv $(ECO_TIMING_DIR)/after.tsv \
+	  | tee $(ECO_TIMING_DIR)/timing.txt
+
+# the splice must refuse a patched layout where an untouched net moved, and a touched net left unrouted
+eco_moved_wire_FILE := patched
+eco_moved_wire_ERROR := untouched net .* differs from the start
+eco_unrouted_FILE := routed
+eco_unrouted_ERROR := touched net .* has no routing
+
+eco-splice-cases: $(ECO_DIR)/$(DESIGN_NAME).def
+	@mkdir -p $(ECO_DIR)/cases
+	@$(foreach case,eco_moved_wire eco_unrouted, \
+	  layout=$(ECO_DIR)/cases/$(case).def; log=$(ECO_DIR)/cases/$(case).log; \
+	  python3 tests/cases/eco_splice_faults.py $(ECO_WORK)/$($(case)_FILE).def $$layout \
+	    --touched $(ECO_WORK)/touched_nets.tsv --fault $(case:eco_%=%) > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  if $(ECO_SPLICE) --patched $(if $(filter patched,$($(case)_FILE)),$$layout,$(ECO_WORK)/patched.def) \
+	    --routed $(if $(filter routed,$($(case)_FILE)),$$layout,$(ECO_WORK)/routed.def) \
+	    --out $(ECO_DIR)/cases/$(case).out.def >> $$log 2>&1; then \
+	    echo "$(case): passed, but must fail"; exit 1; \
+	  elif grep -q -- '$($(case)_ERROR)' $$log; then \
+	    echo "$(case): failed as it must: $$(grep -m 1 -- '$($(case)_ERROR)' $$log)"; \
+	  else \
+	    echo "$(case): failed without its message, see $$log"; exit 1; \
+	  fi;)
+
 # power, area and setup slack by class of cell, from the sign-off's power table at tt and the slow
 # corner's parasitics of the same layout
 POWER_CLASSES_DIR ?= $(BUILD_DIR)/reports/power_classes
 POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 POWER_LAYOUT ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
-POWER_STAGES := floorplan scan_swap global_place scan_stitch place cts repair route eco slew antenna
+POWER_STAGES := floorplan scan_swap global_place scan_stitch place cts spares repair route eco slew antenna
 POWER_CLASSES = python3 scripts/power_classes.py --power $(1) --slack $(POWER_CLASSES_DIR)/cell_slack.tsv \
   --synth $(NETLIST) --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
   $(foreach stage,$(POWER_STAGES),--stage $(stage)=$(BUILD_DIR)/$(stage)/$(DESIGN_NAME).def) \
@@ -591,7 +730,9 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	  HOLD_PARASITICS='build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef' \
 	  || failed="$$failed hold-report"; \
 	$(MAKE) slew-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb || failed="$$failed slew-report"; \
+	$(MAKE) output-hold || failed="$$failed output-hold"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) spare-check spare-check-cases || failed="$$failed spare-check"; \
 	$(MAKE) handoff handoff-check $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
 	$(MAKE) workload-figures || failed="$$failed workload-figures"; \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log || failed="$$failed signoff"; \

@@ -408,6 +408,85 @@ Sizing for power
 
 From version 1.3 the route stage recovers power and area after its setup repair, on the global routes (``flow/recover.tcl``). A cell whose own worst setup path at ss keeps 0.1 ns beyond the 0.2 ns margin steps down one drive strength, and it goes back if that path then falls under the margin. Each cell is judged by its own slack, so the channelizer outputs, whose slack the clock tree sets, hold back no other path. Outputs stay under 0.3 ns of estimated slew, and the drivers of memory pins, of ports and of nets spread over 150 um keep their sizes, because the estimates read long routes low. Clock cells and clock gates are not touched. The measurement by class that chose these steps, the attempts and the figures are in ``runs/power_03_sizing.rst``.
 
+Spare cells
+~~~~~~~~~~~
+
+From version 1.4 the base layers hold 60 islands of spare cells, so that a fault found after the base masks are made can be fixed in metal and vias alone. Every island holds the same 15 cells, 103.85 um2, so the spares take 6,231 um2, 1.15% of version 1.3's cell area of 540,148 um2 (the plan allows 0.8% to 1.5%). The mix covers what a fix to a control or datapath bit needs: a register that can join a scan chain, a gate or two of decision logic, a select, a sum or compare bit, and inverters and buffers for polarity and drive. Among the types of each function it takes those that the final netlist of version 1.3 uses most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - instances in version 1.3
+     - use in a fix
+   * - ``sdfxtp_1``
+     - 1
+     - 8,020 (and 788 of drive 2 and 4)
+     - a new or moved register, which can join a chain in metal
+   * - ``nand2_1``
+     - 2
+     - 4,349
+     - decision logic
+   * - ``nor2_1``
+     - 2
+     - 1,687
+     - decision logic
+   * - ``a21oi_1``
+     - 1
+     - 1,336
+     - AND-OR-invert, a gated term
+   * - ``o21ai_1``
+     - 1
+     - 1,631 (and 967 of ``o21ai_0``)
+     - OR-AND-invert, a gated term
+   * - ``mux2_1``
+     - 1
+     - 14
+     - a select between old and new behaviour
+   * - ``xor2_1``
+     - 1
+     - 1,409
+     - a sum, parity or compare bit
+   * - ``xnor2_1``
+     - 1
+     - 1,171
+     - a sum, parity or compare bit
+   * - ``inv_2``
+     - 2
+     - 1,681 (and 4,006 ``inv_1``)
+     - polarity, or a pair for delay
+   * - ``buf_2``
+     - 1
+     - 1,322
+     - drive
+   * - ``buf_4``
+     - 1
+     - 1,384
+     - drive on a longer route
+   * - ``conb_1``
+     - 1
+     - 54
+     - the island's tie cell
+
+The full adder (``fa_1``, 2,280 instances) is left out, since a sum bit is built from XOR, XNOR and an AND-OR-invert, and a second flop per island would have taken the area to 7,808 um2, 1.45% and within 320 um2 of the area goal.
+
+The islands lie in the standard-cell regions: the spine between the memory columns, the three channels between the memories, whose west and east ends are the ingress and channelizer edge regions, and the rows above the schedule memory. The plan (``flow/spare_plan.py``) covers the rows of every segment at least 20 um wide with diamonds of 135 um radius, in a row along each channel and on a lattice in the spine, each island then on the nearest place where its three rows are free. It holds every row point within 150 um (Manhattan) of an island's farthest spare and adds islands where that fails. The result is 37 islands in the spine, 6, 8 and 6 in the arms of the south, middle and north channels, and 3 above the schedule memory. Every cell with a logic function in those regions lies within 150 um of an island that holds every type, counted to the island's farthest spare. Taps, fill, decap and antenna diodes are not counted, since a fix never uses them.
+
+The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 600 um instead. They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads. Their farthest cells stand at the die's corners, up to 445 um from the nearest channel, whose end islands then serve them.
+
+The spare flops are not clocked. A clocked spare flop draws about 2.2 uW at tt (19.5 mW over 8,808 flops in version 1.3), so 60 of them would cost 0.13 mW, where the power goal had 0.02 mW in hand. An unclocked flop instead needs the ECO to wire its clock pin to the nearest leaf net, which adds one sink to that leaf and moves its load and skew a little. The ECO rehearsal measures this on one leaf (``runs/eco_01_rehearsal.rst``).
+
+Each island's ``conb_1`` drives two nets, ``spare_NN_hi`` and ``spare_NN_lo``. The NAND inputs, the AND inputs of ``a21oi_1`` and the ``B1`` input of ``o21ai_1`` are tied high, and every other input low, so that each input holds the value that lets the others through and a gate used with one input to spare keeps it as it stands. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low. Outputs are left open. The logic spares, the tie cells and their nets are kept (dont_touch). The flops are not, because a kept flop stops the tree builder. The spare stage (``flow/spares.tcl``) runs on the placed design once the clock trees are built. It creates the islands and fixes them (FIRM) on the sites that the plan gives, past the taps and with a free site each side of the tie cell for the npc.2 rule, and a spare whose site holds a register or a clock cell takes the nearest site clear of them. The logic is then legalized around the islands, with every cell on a clock net held in place, and the repair, route, ECO and slew stages see the spares as fixed cells. The stage follows the trees because with the spares in place before them, at any of three points, the tree builder made a deeper sample tree, 0.1 to 0.2 ns later at ss, which broke the output setup at ss and the insertion target (``runs/spares_01_stage.rst``). The spare check (``make spare-check``) measures the mix, the area, the ties and the distances on the final DEF, and fails if any is off its plan.
+
+The checks see the spares as follows.
+
+* The sign-off's equivalence check and RTL comparison compare outputs and registers. The spares drive no net, so they lie in no compared cone, and the spare flops, which drive nothing, are not compared.
+* The structure check finds no constant output or unread input among them, because their outputs are open and their inputs are tied.
+* The spare flops' clock pins are tied, so the timing checks find them unclocked and time nothing through them. The flow's constraint check, the clock report and the hold report count them by name and tie net (60) and fail on any other unclocked register.
+* The scan shift simulation traces the 16 chains from ``scan_in`` to ``scan_out`` on the final netlist, and the spare flops stay outside them; the tracer counts them apart. The floorplan check reads the placed design, which has no spares yet.
+* Power counts the spares' leakage alone, since none of their inputs switches.
+
 Hold
 ~~~~
 

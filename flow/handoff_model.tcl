@@ -1,4 +1,5 @@
 set flow_dir [file dirname [file normalize [info script]]]
+source $::env(FLOW_SETTINGS)
 source $flow_dir/report.tcl
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)

@@ -13,9 +13,35 @@ proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set log [utl::teeStringEnd]
+
+  # spare flops, whose clock pins their island's tie cell holds low, are the only unclocked registers
+  set spares 0
+  set kept {}
+  foreach line [split $log \n] {
+    if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [is_spare_flop $name]} {
+      incr spares
+    } else {
+      lappend kept $line
+    }
+  }
+  set log [join $kept \n]
+  if {$spares > 0} {
+    regsub -line "^Warning: There are $spares unclocked register/latch pins\\.\$" $log "" log
+    puts "$spares spare flops with their clock pins tied low"
+  }
   if {[string trim $log] ne ""} {
+    puts $log
     utl::error FLW 2 "the constraints leave endpoints or registers untimed"
   }
+}
+
+proc is_spare_flop {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match $::spare_prefix* $name] || ![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  expr {$clock ne "NULL" && [$clock getNet] ne "NULL" && [string match $::spare_prefix*_lo [[$clock getNet] getName]]}
 }
 
 proc report_clock_slack {setup_corner hold_corner} {

@@ -139,6 +139,35 @@ set gate_branch_tolerance_ns 0.15
 # cost their shift hold.
 set branch_mean_tolerance_ns 0.02
 
+# spare cells
+# Islands of spare cells in the base layers, for a late fix made in metal and vias alone. Each island
+# holds this mix (cell and count), chosen from what a fix to a control or datapath bit needs and from
+# the cells the netlist uses most: scan flops, which a used spare can join a chain with, two-input
+# NAND and NOR, an AND-OR-invert and an OR-AND-invert, a 2:1 mux, XOR and XNOR, inverters and buffers.
+set spare_prefix spare_
+set spare_cells {sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__xnor2_1 1 sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_2 1 sky130_fd_sc_hd__buf_4 1}
+# each island's own tie cell, whose outputs hold every spare input
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+# Inputs tied high, by cell and pin; the rest are tied low. Each input so holds the value that lets
+# the others through, so a gate used with an input to spare keeps that input as it stands.
+set spare_tie_high {nand2_1 {A B} a21oi_1 {A1 A2} o21ai_1 B1}
+# every cell with a logic function within this Manhattan distance of an island that holds every type
+set spare_distance_um 150
+# Row segments at least this wide hold islands: the spine, the channels between the memories and the
+# rows above the schedule memory. The columns beside the memories, 7.8 and 9.6 um wide, take no
+# scan flop (9.66 um), so their cells are held to the longer distance below, from islands at the
+# channels' ends.
+set spare_region_min_width_um 20
+set spare_column_distance_um 600
+# The plan covers the rows of those regions with islands on lattices of this radius, then holds every
+# row point to the distance above, counted to the island's farthest spare, and adds islands where it
+# is not met.
+set spare_plan_radius_um 135
+set spare_plan_step_um 10
+set spare_island_rows 3
+# spare area in um2, 0.8% to 1.5% of the cell area of version 1.3
+set spare_area_um2 {4300 8100}
+
 # timing repair
 set setup_margin 0.2
 set hold_margin 0.15

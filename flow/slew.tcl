@@ -19,6 +19,7 @@ foreach scene {ss shift_ss} {
 set slew_guard 0.9
 set slew_limit [sta::max_slew_check_limit]
 set split_buffer_cell sky130_fd_sc_hd__buf_8
+set split_group_um 50
 set grid_pitch 5.0
 set slew_clock_wire_tolerance_um 10.0
 
@@ -251,8 +252,8 @@ dict for {name entry} $mend {
   lassign $entry load slew
   set net [$block findNet $name]
   set driver [net_driver $net]
-  if {$driver eq "" || [llength [net_loads $net]] != 1} {
-    utl::error FLW 82 "net $name to [[$load getInst] getName] has [llength [net_loads $net]] loads or no cell driver"
+  if {$driver eq ""} {
+    utl::error FLW 82 "net $name to [[$load getInst] getName] has no cell driver"
   }
   set driver_inst [$driver getInst]
   set load_point [pin_point $load]
@@ -268,7 +269,9 @@ dict for {name entry} $mend {
       }
     }
   }
-  if {$input_net ne "" && [llength [net_loads $input_net]] == 1 && [net_driver $input_net] ne "" && ![$driver_inst isDoNotTouch]} {
+  # On a net of several loads, the worst load and those near it get the buffer below.
+  if {[llength [net_loads $net]] == 1 && $input_net ne "" && [llength [net_loads $input_net]] == 1
+      && [net_driver $input_net] ne "" && ![$driver_inst isDoNotTouch]} {
     set source_point [pin_point [net_driver $input_net]]
     set through [expr {[path_length $source_point $driver_point] + [path_length $driver_point $load_point]}]
     set direct [path_length $source_point $load_point]
@@ -283,20 +286,37 @@ dict for {name entry} $mend {
   # else a new buffer at the row point that best halves the route
   set length [path_length $driver_point $load_point]
   lassign [halfway_site $driver_point $load_point] x y longer
+  # A route along the schedule memory's side, where no rows lie, has no middle to split at, so a
+  # weaker buffer driving it takes the split buffer's size instead.
   if {$longer > 0.75 * $length} {
-    utl::error FLW 83 "net $name: no row lies near the middle of its $length um route"
+    if {![regexp {__(buf|clkbuf)_([0-9]+)$} [[$driver_inst getMaster] getName] -> - size]
+        || $size >= [regsub {.*_} $split_buffer_cell {}] || [$driver_inst isDoNotTouch]} {
+      utl::error FLW 83 "net $name: no row lies near the middle of its $length um route"
+    }
+    puts [format "slew ECO: %s %.4f ns, route %.0f um with no row near its middle, %s from %s to %s" \
+      [[$load getInst] getName]/[[$load getMTerm] getName] $slew $length [$driver_inst getName] \
+      [[$driver_inst getMaster] getName] $split_buffer_cell]
+    replace_cell [get_cells [$driver_inst getName]] $split_buffer_cell
+    continue
   }
-  # A clock gate is kept as built, which also bars a buffer ahead of its enables, so it is freed
-  # for the insertion alone.
-  set kept [$load getInst]
-  set kept_touch [$kept isDoNotTouch]
-  if {$kept_touch} {
-    unset_dont_touch [get_cells [$kept getName]]
+  # The loads near the worst one share its buffer, such as a gate and its antenna diode. A clock
+  # gate is kept as built, which also bars a buffer ahead of its enables, so it is freed for the
+  # insertion alone.
+  set group {}
+  foreach iterm [net_loads $net] {
+    lassign [pin_point $iterm] load_x load_y
+    if {abs($load_x - [lindex $load_point 0]) + abs($load_y - [lindex $load_point 1]) <= $split_group_um} {
+      lappend group $iterm
+    }
   }
-  set buffer [insert_buffer -buffer_cell $split_buffer_cell -load_pins [list [pin_of $load]] \
+  set kept [lmap iterm $group {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
+  foreach inst $kept {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set buffer [insert_buffer -buffer_cell $split_buffer_cell -load_pins [lmap iterm $group {pin_of $iterm}] \
     -location [list $x $y] -buffer_name slew_split -net_name slew_split]
-  if {$kept_touch} {
-    set_dont_touch [get_cells [$kept getName]]
+  foreach inst $kept {
+    set_dont_touch [get_cells [$inst getName]]
   }
   puts [format "slew ECO: %s %.4f ns, %s from %s at (%.1f %.1f), route %.0f um split at (%.1f %.1f), longer part %.0f um" \
     [[$load getInst] getName]/[[$load getMTerm] getName] $slew [get_full_name $buffer] [$driver_inst getName] \

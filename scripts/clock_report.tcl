@@ -93,13 +93,22 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "clock report: $mode at $corner, parasitics from $parasitics"
 
-# every register and memory clock pin must see a clock
+# every register and memory clock pin must see a clock, but those of spare flops, which their
+# island's tie cell holds low
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin clocks] eq ""} {
+  if {[get_property $pin clocks] ne ""} {
+    continue
+  }
+  if {[string match $spare_prefix* [get_full_name $pin]] &&
+      [string match $spare_prefix*_lo [get_full_name [get_nets -of_objects $pin]]]} {
+    incr spare_flops
+  } else {
     lappend unclocked [get_full_name $pin]
   }
 }
+puts "clock report: $spare_flops spare flops with their clock pins tied low"
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] register clock pins get no clock: [join [lrange $unclocked 0 9] {, }]"
 }

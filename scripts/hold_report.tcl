@@ -167,6 +167,14 @@ proc is_memory {cell} {
   [[sta::sta_to_db_inst $cell] getMaster] isBlock
 }
 
+proc is_spare_flop {cell} {
+  set clock [get_pins -quiet [get_full_name $cell]/CLK]
+  if {![string match $::spare_prefix* [get_full_name $cell]] || $clock eq ""} {
+    return 0
+  }
+  string match $::spare_prefix*_lo [get_full_name [get_nets -of_objects $clock]]
+}
+
 proc clock_input {cell} {
   set inputs {}
   foreach input [get_pins -of_objects $cell -filter "direction == input"] {
@@ -330,8 +338,14 @@ foreach record [records_of $sweep] {
 }
 
 # worst slack of each pair over every path, as an endpoint's worst path can lie in another pair
+# Spare flops, whose clock pins their island's tie cell holds low, launch nothing.
 set launches {}
+set spare_flops 0
 foreach cell [all_registers -cells] {
+  if {[is_spare_flop $cell]} {
+    incr spare_flops
+    continue
+  }
   if {[is_memory $cell]} {
     dict lappend launches memories $cell
   } elseif {$mode eq "func"} {
@@ -413,4 +427,4 @@ dict for {row slack} $worst {
 }
 close $out
 file rename -force $result.part $result
-puts "hold report: $mode at $corner, parasitics from $spef, [llength $sweep] hold endpoints, [dict size $seen] paths through hold buffers"
+puts "hold report: $mode at $corner, parasitics from $spef, [llength $sweep] hold endpoints, [dict size $seen] paths through hold buffers, $spare_flops spare flops with their clock pins tied low"

@@ -336,6 +336,7 @@ def main():
     parser.add_argument("--chains", type=int, default=16, help="scan_in and scan_out ports to trace")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--listing", help="text file with the flops of every chain, in shift order")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare flops")
     args = parser.parse_args()
 
     try:
@@ -368,7 +369,10 @@ def main():
 
     complete = sum(1 for length in lengths if length > 0)
     chained = sum(lengths)
-    print(f"{complete} chains complete, {chained} of {len(graph.flops)} scan flops in them")
+    members = {name for line in listing if line.startswith("  ") for name in [line.strip()]}
+    spares = [flop for flop in graph.flops if flop not in members and flop.startswith(args.spare_prefix)]
+    print(f"{complete} chains complete, {chained} of {len(graph.flops)} scan flops in them, "
+          f"{len(spares)} of the others spare flops")
 
     # a broken chain keeps its place with length 0, so that the testbench names it and fails
     with open(args.include, "w") as handle:
