@@ -464,6 +464,10 @@ final: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 $(BUILD_DIR)/final/$(DESIGN_NAME).png: $(BUILD_DIR)/final/$(DESIGN_NAME).def flow/picture.tcl $(MACRO_LEFS)
 	DEF_FILE=$< IMAGE_FILE=$@ $(LAYOUT_VIEWER) flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
+# picture of the spare islands over the memories and cells of the routed design
+$(BUILD_DIR)/final/spares.png: $(BUILD_DIR)/final/$(DESIGN_NAME).def flow/spare_picture.py $(CELL_LEF) $(MACRO_LEFS)
+	python3 flow/spare_picture.py --def $< --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) --out $@
+
 # hand-off views for the top level, from the antenna stage's database and the final layout
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -733,7 +737,7 @@ signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 	$(MAKE) output-hold || failed="$$failed output-hold"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) spare-check spare-check-cases || failed="$$failed spare-check"; \
-	$(MAKE) handoff handoff-check $(BUILD_DIR)/final/$(DESIGN_NAME).png || failed="$$failed handoff"; \
+	$(MAKE) handoff handoff-check $(BUILD_DIR)/final/$(DESIGN_NAME).png $(BUILD_DIR)/final/spares.png || failed="$$failed handoff"; \
 	$(MAKE) workload-figures || failed="$$failed workload-figures"; \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -79,10 +79,28 @@ if {$wrong > 0} {
   fail "reference pins in $constraints differ from those picked at $corner"
 }
 
-# every endpoint constrained, every register clocked, no loop
+# every endpoint constrained, every register clocked but the spare flops, no loop
+# A spare flop's clock pin is held low by its island's tie cell, so it is the one unclocked
+# register allowed, named and counted.
 utl::teeStringBegin
 check_setup -verbose
 set log [string trim [utl::teeStringEnd]]
+source $::env(FLOW_SETTINGS)
+set kept {}
+set spares 0
+foreach line [split $log \n] {
+  if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [string match $spare_prefix* $name]
+      && [string match $spare_prefix*_lo [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]]} {
+    incr spares
+  } else {
+    lappend kept $line
+  }
+}
+set log [join $kept \n]
+if {$spares > 0} {
+  regsub -line "^Warning: There are $spares unclocked register/latch pins\\.\$" $log "" log
+  set log [string trim $log]
+}
 if {$log ne ""} {
   foreach line [lrange [split $log \n] 0 19] {
     puts "sdc check: $line"
@@ -107,4 +125,4 @@ set referred "no reference pins"
 if {[dict size $references] > 0} {
   set referred "reference pins of [join [lsort [dict keys $references]] {, }] as picked at $corner"
 }
-puts "sdc check: $mode at $corner: read without warnings, $referred, check_setup clean, setup WNS [worst_path max], hold WNS [worst_path min]"
+puts "sdc check: $mode at $corner: read without warnings, $referred, check_setup clean but for $spares spare flops with their clock pins tied low, setup WNS [worst_path max], hold WNS [worst_path min]"
