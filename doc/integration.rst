@@ -23,10 +23,12 @@ Test
 
 In shift mode (``scan_mode`` and ``scan_en`` high) ``scan_clk`` drives all three clock trees. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The SRAM macros are not in the chains and need their own test.
 
+From version 1.4 the netlist holds 60 islands of spare cells (``spare_NN_*``), each tied by its own ``conb_1`` with its outputs open. The 60 spare flops (``spare_NN_sdfxtp_1_0``) have their clock pins tied low, so a top level that times the block flat finds them unclocked; they are the only unclocked registers, and the block's own checks count them apart by name and tie net. They are in no scan chain.
+
 Hand-off views
 --------------
 
-The views of version 1.3 come from the layout built from commit 1b642fa, whose clean-checkout sign-off, release run and hand-off checks are in ``runs/signoff_08.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
+The views of version 1.4 come from the layout built from commit 3256a98, whose clean-checkout sign-off, release run and hand-off checks are in ``runs/signoff_09.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,7 @@ Checks on the views
      - the LEF holds the one macro ``swa``, of the die's size; every port bit of ``swa.v`` is a pin of the same direction and the only other pins are ``VPWR`` and ``VGND``; each shape of a signal pin lies on one die edge, the edge that ``pin_edges`` in ``flow/settings.tcl`` plans for the port, on met3 at the west and east edges and on met2 at the north and south edges; each supply shape lies on met5 at the west or east edge, and both nets have shapes at both edges
    * - constraints
      - ``swa.v`` with the SPEF and the SDC of each mode at each corner, in six sessions
-     - reading prints no warning (an object that matches nothing, a parasitic net that the timer passes by) and ``check_setup`` prints nothing; every ``-reference_pin`` is the register that the sign-off's mean-arrival rule (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``) picks for its clock in that session, and a file that names another is reported with the difference of their clock arrivals in ps; the worst setup and hold slack are reported, not judged
+     - reading prints no warning (an object that matches nothing, a parasitic net that the timer passes by) and ``check_setup`` prints nothing but the spare flops' clock pins, which are counted; every ``-reference_pin`` is the register that the sign-off's mean-arrival rule (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``) picks for its clock in that session, and a file that names another is reported with the difference of their clock arrivals in ps; the worst setup and hold slack are reported, not judged
    * - timing models
      - at ss and at ff, ``swa.v`` with its SPEF, and the model as the one cell of a wrapper over ``swa.lef``, both with the functional SDC of that corner
      - every port of the channelizer, ingress, epoch and ring interfaces is timed in both views with the same clocks, and the worst setup and hold slack at the port differ by at most 10 ps
@@ -102,7 +104,7 @@ The checks do not read the GDS, the hold report or the typical model, and they d
 Results
 ~~~~~~~
 
-The figures below are those of the views of version 1.1, from ``make signoff`` on a clean checkout of commit 6975631 and ``make handoff-check`` after its release run (``runs/signoff_06.rst``). The checks of version 1.3's views, with the constraints of each corner, are recorded in ``runs/signoff_08.rst``.
+The figures below are those of the views of version 1.1, from ``make signoff`` on a clean checkout of commit 6975631 and ``make handoff-check`` after its release run (``runs/signoff_06.rst``). The checks of the views of versions 1.3 and 1.4, with the constraints of each corner, are recorded in ``runs/signoff_08.rst`` and ``runs/signoff_09.rst``.
 
 The abstract check found the macro ``swa`` of 1969.000 um by 1863.100 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 68 ``VPWR`` and 68 ``VGND`` shapes on met5 at each of the west and east edges.
 

@@ -475,9 +475,9 @@ The islands lie in the standard-cell regions: the spine between the memory colum
 
 The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 600 um instead. They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads. Their farthest cells stand at the die's corners, up to 445 um from the nearest channel, whose end islands then serve them.
 
-The spare flops are not clocked. A clocked spare flop draws about 2.2 uW at tt (19.5 mW over 8,808 flops in version 1.3), so 60 of them would cost 0.13 mW, where the power goal had 0.02 mW in hand. An unclocked flop instead needs the ECO to wire its clock pin to the nearest leaf net, which adds one sink to that leaf and moves its load and skew a little. The ECO rehearsal measures this on one leaf (``runs/eco_01_rehearsal.rst``).
+The spare flops are not clocked. A clocked spare flop draws about 2.2 uW at tt (19.5 mW over 8,808 flops in version 1.3), so 60 of them would cost 0.13 mW, where the power goal had 0.02 mW in hand. An unclocked flop instead needs the ECO to wire its clock pin to the nearest leaf net, which adds one sink to that leaf and moves its load and skew a little. In the ECO rehearsal one such sink, with its leaf routed again, made the leaf's 32 registers 18 ps later at ss (``runs/eco_01_rehearsal.rst``).
 
-Each island's ``conb_1`` drives two nets, ``spare_NN_hi`` and ``spare_NN_lo``. The NAND inputs, the AND inputs of ``a21oi_1`` and the ``B1`` input of ``o21ai_1`` are tied high, and every other input low, so that each input holds the value that lets the others through and a gate used with one input to spare keeps it as it stands. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low. Outputs are left open. The logic spares, the tie cells and their nets are kept (dont_touch). The flops are not, because a kept flop stops the tree builder. The spare stage (``flow/spares.tcl``) runs on the placed design once the clock trees are built. It creates the islands and fixes them (FIRM) on the sites that the plan gives, past the taps and with a free site each side of the tie cell for the npc.2 rule, and a spare whose site holds a register or a clock cell takes the nearest site clear of them. The logic is then legalized around the islands, with every cell on a clock net held in place, and the repair, route, ECO and slew stages see the spares as fixed cells. The stage follows the trees because with the spares in place before them, at any of three points, the tree builder made a deeper sample tree, 0.1 to 0.2 ns later at ss, which broke the output setup at ss and the insertion target (``runs/spares_01_stage.rst``). The spare check (``make spare-check``) measures the mix, the area, the ties and the distances on the final DEF, and fails if any is off its plan.
+Each island's ``conb_1`` drives two nets, ``spare_NN_hi`` and ``spare_NN_lo``. The NAND inputs, the AND inputs of ``a21oi_1`` and the ``B1`` input of ``o21ai_1`` are tied high, and every other input low, so that each input holds the value that lets the others through and a gate used with one input to spare keeps it as it stands. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low. Outputs are left open. The logic spares, the tie cells and their nets are kept (dont_touch). The flops are not, because a kept flop stops the tree builder. The spare stage (``flow/spares.tcl``) runs on the placed design once the clock trees are built. It creates the islands and fixes them (FIRM) on the sites that the plan gives, past the taps and with a free site each side of the tie cell for the npc.2 rule, and a spare whose site holds a register or a clock cell takes the nearest site clear of them. The logic is then legalized around the islands, with every cell on a clock net held in place, and the repair, route, ECO and slew stages see the spares as fixed cells. The stage follows the trees because with the spares in place before them, whether fixed before the placement's legalization or put on free sites after it, the tree builder made a deeper sample tree, 0.1 to 0.2 ns later at ss, which broke the output setup at ss and the insertion target (``runs/spares_01_stage.rst``). The spare check (``make spare-check``) measures the mix, the area, the ties and the distances on the final DEF, and fails if any is off its plan.
 
 The checks see the spares as follows.
 
@@ -485,7 +485,7 @@ The checks see the spares as follows.
 * The structure check finds no constant output or unread input among them, because their outputs are open and their inputs are tied.
 * The spare flops' clock pins are tied, so the timing checks find them unclocked and time nothing through them. The flow's constraint check, the clock report and the hold report count them by name and tie net (60) and fail on any other unclocked register.
 * The scan shift simulation traces the 16 chains from ``scan_in`` to ``scan_out`` on the final netlist, and the spare flops stay outside them; the tracer counts them apart. The floorplan check reads the placed design, which has no spares yet.
-* Power counts the spares' leakage alone, since none of their inputs switches.
+* Power counts the spares' leakage alone, since none of their inputs switches: 3.6 nW for all 900 at tt in the release run of version 1.4.
 
 Hold
 ~~~~
@@ -522,10 +522,30 @@ The hold report times an output's hold as the sign-off does, against the early c
      - 1.675, 1.851
      - +0.058
      - -0.030
+   * - 1.3, tt
+     - ``u_regs.gen_count[3].value[7]``
+     - 2.505, 2.770
+     - +0.137
+     - +0.005
+   * - 1.3, ff
+     - ``u_slew_ctrl.gen_beam[5].frequency[0]``
+     - 1.667, 1.842
+     - +0.062
+     - -0.026
+   * - 1.4, tt
+     - ``u_slew_ctrl.gen_beam[6].start_epoch[11]``
+     - 2.499, 2.763
+     - +0.136
+     - +0.004
+   * - 1.4, ff
+     - ``u_slew_ctrl.gen_beam[3].state[0]``
+     - 1.665, 1.841
+     - +0.061
+     - -0.027
 
-The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold on version 1.2 is ``chn_beam[2]`` at ff, +0.051 ns.
+The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. From version 1.4 ``make output-hold`` (``scripts/output_hold_mean.tcl``) times every channelizer output so at tt and ff after each sign-off, and the rows of versions 1.3 and 1.4 come from it; it stops on a SPEF older than the layout, since one of another layout would still read. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold on version 1.2 is ``chn_beam[2]`` at ff, +0.051 ns.
 
-In version 1.3 the output registers are aimed 0.21 ns ahead of the mean in place of 0.24 ns. The sign-off's worst shift output hold is then +0.137 ns at tt and +0.062 ns at ff (``chn_sample[19]``), and the hand-off constraint check, in the router's timer, which takes the late arrival at the reference register less the common path, reads +0.058 and +0.007 ns, where version 1.2's views read -0.006 ns at ff. The reading against the mean was not timed on version 1.3. Lifting it by the 0.030 ns it lacked at ff on version 1.2 would need about twice that at ss from the output setup margin, since the clock and data delays at ff are about half those at ss, and would take output setup at ss to about +0.1 ns. The lead was therefore cut only as far as the router's reading needed.
+In version 1.3 the output registers are aimed 0.21 ns ahead of the mean in place of 0.24 ns. The sign-off's worst shift output hold is then +0.137 ns at tt and +0.062 ns at ff (``chn_sample[19]``), and the hand-off constraint check, in the router's timer, which takes the late arrival at the reference register less the common path, reads +0.058 and +0.007 ns, where version 1.2's views read -0.006 ns at ff. Against the mean the outputs kept +0.005 and -0.026 ns on version 1.3, and keep +0.004 and -0.027 ns on version 1.4, whose trees are version 1.3's. Lifting the figure at ff by the 0.03 ns it lacks would need about twice that at ss from the output setup margin, since the clock and data delays at ff are about half those at ss, and would take output setup at ss to about +0.1 ns. The lead was therefore cut only as far as the router's reading needed.
 
 The crossings that shift times end as follows (endpoints at ss).
 
@@ -590,7 +610,9 @@ The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that com
 Release
 -------
 
-Version 1.3 is built from commit 1b642fa and is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_08.rst``). It sizes cells for power and area (Sizing for power, Clock gating) with the RTL of version 1.2 and draws 119.98 mW at tt with 540,148 um2 of cells.
+Version 1.4 is built from commit 3256a98 and is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_09.rst``). It adds the spare cells of the Spare cells section to the layout of version 1.3, with the RTL of version 1.2, and draws 119.83 mW at tt with 546,806 um2 of cells, the spares' 6,231 um2 included. The metal-only ECO that a fix will use was rehearsed on a copy of its final layout (``runs/eco_01_rehearsal.rst``).
+
+Version 1.3 is built from commit 1b642fa and was signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_08.rst``). It sizes cells for power and area (Sizing for power, Clock gating) with the RTL of version 1.2 and draws 119.98 mW at tt with 540,148 um2 of cells.
 
 Version 1.2 is built from commit fef5761 and released without sign-off: it adds the clock gates of the Clock gating section, with the RTL of version 1.1, and draws 120.62 mW at tt against the power goal of 120 mW, which stays open. Every other check of the sign-off and every project script passed on it from a clean checkout (``runs/signoff_07.rst``).
 
