@@ -473,7 +473,9 @@ The full adder (``fa_1``, 2,280 instances) is left out, since a sum bit is built
 
 The islands lie in the standard-cell regions: the spine between the memory columns, the three channels between the memories, whose west and east ends are the ingress and channelizer edge regions, and the rows above the schedule memory. The plan (``flow/spare_plan.py``) covers the rows of every segment at least 20 um wide with diamonds of 135 um radius, in a row along each channel and on a lattice in the spine, each island then on the nearest place where its three rows are free. It holds every row point within 150 um (Manhattan) of an island's farthest spare and adds islands where that fails. The result is 37 islands in the spine, 6, 8 and 6 in the arms of the south, middle and north channels, and 3 above the schedule memory. Every cell with a logic function in those regions lies within 150 um of an island that holds every type, counted to the island's farthest spare. Taps, fill, decap and antenna diodes are not counted, since a fix never uses them.
 
-The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 600 um instead. They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads. Their farthest cells stand at the die's corners, up to 445 um from the nearest channel, whose end islands then serve them.
+The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 600 um instead. They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads. Their farthest cells stand at the die's corners, up to 445 um from the nearest channel, whose end islands then serve them. This is a departure from the planned 150 um, and the final layout gives 573.0 um there.
+
+Islands of logic spares alone would fit the columns: a NAND2, a NOR2, an ``a21oi_1``, an ``inv_2`` and a ``buf_4`` take 9.2 um of row, so two rows of a 7.8 um column would hold them with their tie cell. About 16 such islands, spaced as in the spine, would bring the columns to 150 um for some 500 um2. They were not added, because the columns hold no register and no decision logic, and a fix there would be a repeater or a tie, which the channel islands reach with a ``buf_4``. Metal revision 1.4.1 showed that reach counts more than cover: a weak spare output or a new branch on a drive-1 register's net reaches only about 55 um within the slew limit at ss (Metal revision 1.4.1).
 
 The spare flops are not clocked. A clocked spare flop draws about 2.2 uW at tt (19.5 mW over 8,808 flops in version 1.3), so 60 of them would cost 0.13 mW, where the power goal had 0.02 mW in hand. An unclocked flop instead needs the ECO to wire its clock pin to the nearest leaf net, which adds one sink to that leaf and moves its load and skew a little. In the ECO rehearsal one such sink, with its leaf routed again, made the leaf's 32 registers 18 ps later at ss (``runs/eco_01_rehearsal.rst``).
 
@@ -606,6 +608,63 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that commit. A later change to them needs a reason from a report, a review or a failing test, stated in its commit message. Coverage of lines and branches (at least 90% each) runs in CI from the freeze on.
+
+The freeze is lifted for the change of metal revision 1.4.1 alone, which adds two status bits and the layout's revision to ``ID``. That change stands as a patch in ``eco/status_bits/`` and is applied to a copy, so ``rtl/`` stays that of version 1.4 and rebuilds its layout.
+
+Metal revision 1.4.1
+--------------------
+
+Version 1.4.1 changes three register fields (interface specification, Registers): ``STATUS.BEAM_FLAGS`` (bit 3, the OR of the 16 bits of ``OVERFLOW`` and ``UNDERFLOW``), ``STATUS.HOLD_OFF`` (bit 4, w1c, set by the hold-off register at the pin) and ``ID`` bits 7:0, the layout's revision, from 0x01 to 0x02. It is made in metal and vias alone on the final layout of version 1.4, from the spare cells of the Spare cells section. Ports, pins, the outline and every cell's place stay as they are.
+
+Sources
+~~~~~~~
+
+The tree keeps the RTL, testbench, constraints and flow of version 1.4, so that ``make`` rebuilds version 1.4's final DEF, and the revision's start is that rebuild. ``eco/status_bits/base.sha256`` holds the checksum of version 1.4's released DEF, and the ECO stops unless the rebuild has it. The other way, a compressed copy of the DEF in the repository (4.9 MB with xz), would keep the start independent of the tools' versions, but it is a routed database, which the project does not commit, and it would hide a change in the flow that a rebuild shows at once. Should a tool update ever change the rebuild, the checksum stops the revision, and version 1.4 is then rebuilt with the tools of its release.
+
+``make revision-sources`` copies the design's RTL and bench into ``build/swa/status_bits/src/``, applies ``eco/status_bits/rtl.patch`` and ``bench.patch`` and writes the copy's ``design.json``. The revision's RTL is synthesized alone as the reference of the equivalence check (``build/swa/status_bits/synth/``). Its sign-off configuration, ``signoff/status_bits.toml``, includes the same limits and goals as version 1.4's through ``signoff/swa.common.toml``.
+
+Change list
+~~~~~~~~~~~
+
+``eco/status_bits/changes.tsv`` writes the changed cones as a netlist of spare cells: new nets, spares with the nets of their pins, and existing pins moved to new nets. An input that the list leaves out stays on its tie. The revision's RTL reads ``STATUS`` through the same response register as before, so each new read bit is added where the register unit's read logic had a constant for offset 3:
+
+* read bit 3 takes ``BEAM_FLAGS`` in place of the 0 that ``STATUS`` gave: the OR of the 16 sticky bits in NOR and NAND levels, then an ``a21oi_1`` with offset 3 (``u_regs._0212_``) on the response register's inverted input;
+* read bit 4 takes ``HOLD_OFF`` the same way, through a ``mux2_1`` selected by offset 3;
+* ``ID`` bits 1:0 change from 01 to 10: each of the two inputs that carried them passes a ``mux2_1`` whose other input stays tied low and whose select is the decode of address 0x0100 (``u_regs._0753_``).
+
+``HOLD_OFF`` is a new register, built as the other sticky bits are. An ``o21ai_1`` keeps it unless a write of bit 4 hits offset 3 (``u_regs._1286_`` is the inverted write mask bit 4, ``u_regs._0213_`` the inverted offset 3), and an ``a21oi_1`` sets it from the hold-off and clears it on the reset (``net16379``). The hold-off register stands at the east edge, 600 um from the register unit, so its buffered copy (``net24205``) is inverted by an ``inv_2`` beside it and sent on by two ``buf_4`` repeaters. The register is a spare ``sdfxtp_1`` on the clock leaf of ``u_regs.overflow[4]`` (``clknet_leaf_9__2508_``), and it joins scan chain 4 between ``u_regs.overflow[3]`` and ``u_regs.overflow[4]`` in metal, which makes that chain 570 flops long and the chains 8,809 flops in all.
+
+The revision takes 27 spares from 8 islands and moves 5 pins of existing cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares (island)
+   * - ``BEAM_FLAGS`` tree, 15 cells
+     - ``nor2_1`` (43, 43, 44, 44, 46, 46, 52), ``a21oi_1`` and ``o21ai_1`` as NOR2 (43, 43, 44), ``nand2_1`` (43, 44, 44, 46, 52)
+   * - read bit 3
+     - ``inv_2`` (44), ``a21oi_1`` (52)
+   * - hold-off route
+     - ``inv_2`` and ``buf_4`` (31), ``buf_4`` (41)
+   * - ``HOLD_OFF`` register
+     - ``o21ai_1`` and ``a21oi_1`` (40), ``sdfxtp_1`` (43)
+   * - read bit 4
+     - ``inv_2`` (43), ``mux2_1`` (44)
+   * - ``ID``
+     - ``mux2_1`` (52, 47)
+
+The moved pins are the inverted inputs of the response register's bits 3 and 4 (``u_regs._1807_/A1_N``, ``u_regs._1839_/A1_N``), the inputs of bits 1 and 0 that carried the ``ID`` term (``u_regs._1733_/A1``, ``u_regs._1702_/A1``) and the scan input of ``u_regs.overflow[4]``. The ECO makes 27 nets and routes 41 existing ones again: 26 signal nets that gained a load, the scan enable net561, the clock leaf and the 13 tie nets that lost pins.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+``flow/eco_choose.py`` gives every spare of the list a free instance of its cell. The cost of an instance is the length of its connections, each to the nearest pin of an existing net or to the other spares of a new net, weighted by the crowding on the better of the two L-shaped routes: the share of the tracks on met1 to met4 that the start layout's wires take in 10 um tiles, times two. A quadratic term spreads repeaters along a long route, each further spare from one island costs 40 um, and a connection beyond the reach of its driver costs 20 times its excess. The reach is 150 um for a drive-1 cell and for a new load on an existing net, 250 um for drive 2, 450 um for drive 4 and 40 um from a clock leaf. The choice runs in rounds until no spare moves. A NOR2 or NAND2 of the list may take an ``o21ai_1`` or ``a21oi_1`` with its third input left on its tie. One ``o21ai_1`` is left out, because the router left a met1 spacing fault between its B1 and Y wires in three calls.
+
+Why the change does not fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold-off register and the ``ID`` change fit the spares in reach. ``BEAM_FLAGS`` does not, within the slew limit of 0.5 ns at ss. It needs a gate input on each of the 16 sticky registers' outputs, which are ``sdfxtp_1`` flops on nets of 15 to 50 um. On the first layout such a net reached 0.5 ns at about 105 um of wire (``u_regs.overflow[3]`` 0.53 ns at 112 um, ``overflow[0]`` under the limit at 98 um), so a new branch may be about 55 um long. Island 44 is the only one within that reach, 32 to 72 um from the 16 registers; island 43 lies 67 to 125 um away and every other island more than 150 um. Island 44's 14 logic cells would all be needed as taps, and the NOR outputs of the tree's first level, which reach about 60 um within the limit, would then have no cell left to carry them out of the island. The spare plan's 150 um spacing suits a fix of a few signals, not an OR over 16 registers of one unit. The three attempts and their figures are recorded in ``runs/eco_02_status_bits.rst``.
 
 Release
 -------
