@@ -143,6 +143,32 @@ $(ANTENNA_DIR)/$(DESIGN_NAME).def: $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
 .PHONY: antenna
 antenna: $(ANTENNA_DIR)/$(DESIGN_NAME).def
 
+# The layout that the reports, hand-off views and sign-off take is that of version 1.4.1 by default:
+# version 1.4's final layout with the revision's change in metal (the ECO below). RELEASE=1.4 takes
+# version 1.4's own.
+REVISION ?= status_bits
+REVISION_DIR := $(BUILD_DIR)/$(REVISION)
+RELEASE ?= 1.4.1
+ifeq ($(RELEASE),1.4)
+LAYOUT_DIR := $(ANTENNA_DIR)
+FINAL_DIR := $(BUILD_DIR)/final
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+REPORT_DIR ?= $(BUILD_DIR)/reports
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SPARES_USED :=
+else ifeq ($(RELEASE),1.4.1)
+LAYOUT_DIR := $(REVISION_DIR)/layout
+FINAL_DIR := $(REVISION_DIR)/final
+HANDOFF_DIR := $(REVISION_DIR)/handoff
+REPORT_DIR ?= $(REVISION_DIR)/reports
+SIGNOFF_CONFIG := signoff/$(REVISION).toml
+SPARES_USED := $(REVISION_DIR)/work/spare_choice.tsv
+else
+$(error RELEASE is 1.4 or 1.4.1, not $(RELEASE))
+endif
+LAYOUT_DB := $(LAYOUT_DIR)/$(DESIGN_NAME).odb
+SIGNOFF_DIR := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
 # the placed netlist, for the scan simulation
 $(BUILD_DIR)/place/$(DESIGN_NAME).v: $(BUILD_DIR)/place/$(DESIGN_NAME).odb ;
 
@@ -203,14 +229,14 @@ check-flow-cases: $(NETLIST)
 
 # spare cells of the routed layout against their plan, and a layout without one island, which must fail
 SPARE_CHECK = python3 scripts/spare_check.py --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --settings $(FLOW_SETTINGS)
-SPARE_REPORT ?= $(BUILD_DIR)/reports/spare_check.txt
+SPARE_REPORT ?= $(REPORT_DIR)/spare_check.txt
 
 .PHONY: spare-check spare-check-cases
-spare-check: $(BUILD_DIR)/final/$(DESIGN_NAME).def
+spare-check: $(FINAL_DIR)/$(DESIGN_NAME).def
 	@mkdir -p $(dir $(SPARE_REPORT))
-	$(SPARE_CHECK) --def $< --report $(SPARE_REPORT)
+	$(SPARE_CHECK) --def $< --report $(SPARE_REPORT) $(SPARES_USED:%=--used %)
 
-spare-check-cases: $(BUILD_DIR)/final/$(DESIGN_NAME).def
+spare-check-cases: $(FINAL_DIR)/$(DESIGN_NAME).def
 	@mkdir -p $(BUILD_DIR)/cases
 	@tests/cases/spare_island_removed.py $< $(BUILD_DIR)/cases/spare_island_removed.def
 	@if $(SPARE_CHECK) --def $(BUILD_DIR)/cases/spare_island_removed.def > $(BUILD_DIR)/cases/spare_island_removed.log 2>&1; then \
@@ -220,10 +246,30 @@ spare-check-cases: $(BUILD_DIR)/final/$(DESIGN_NAME).def
 	else \
 	  echo "spare_island_removed: failed without its message, see $(BUILD_DIR)/cases/spare_island_removed.log"; exit 1; \
 	fi
+	@if $(SPARE_CHECK) --def $< --used tests/cases/spare_used_tied.tsv > $(BUILD_DIR)/cases/spare_used_tied.log 2>&1; then \
+	  echo "spare_used_tied: passed, but must fail"; exit 1; \
+	elif grep -q "^spare check: FAIL 1 spares listed as used are still on their ties" $(BUILD_DIR)/cases/spare_used_tied.log; then \
+	  echo "spare_used_tied: failed as it must: $$(grep -m 1 '^spare check: FAIL' $(BUILD_DIR)/cases/spare_used_tied.log)"; \
+	else \
+	  echo "spare_used_tied: failed without its message, see $(BUILD_DIR)/cases/spare_used_tied.log"; exit 1; \
+	fi
+
+# a change list that names a net of neither the layout nor the list must stop the choice of spares
+.PHONY: eco-choose-cases
+eco-choose-cases: $(BUILD_DIR)/final/$(DESIGN_NAME).def
+	@mkdir -p $(BUILD_DIR)/cases
+	@if python3 flow/eco_choose.py --def $< --changes tests/cases/eco_unknown_net.tsv --out $(BUILD_DIR)/cases/eco_unknown_net.tsv \
+	  > $(BUILD_DIR)/cases/eco_unknown_net.log 2>&1; then \
+	  echo "eco_unknown_net: passed, but must fail"; exit 1; \
+	elif grep -q "names net no_such_net, which is neither in the layout nor made" $(BUILD_DIR)/cases/eco_unknown_net.log; then \
+	  echo "eco_unknown_net: failed as it must: $$(tail -1 $(BUILD_DIR)/cases/eco_unknown_net.log)"; \
+	else \
+	  echo "eco_unknown_net: failed without its message, see $(BUILD_DIR)/cases/eco_unknown_net.log"; exit 1; \
+	fi
 
 # the workload's figures on the RTL and both netlists, and the activity that power used
 WORKLOAD_FIGURES := python3 scripts/workload_figures.py
-WORKLOAD_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
+WORKLOAD_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 WORKLOAD_CSV ?= runs/workload.csv
 
 .PHONY: workload-figures workload-figures-cases
@@ -271,7 +317,6 @@ FORCE:
 # clock and hold reports on a database with its clock trees
 REPORT_DB ?= $(BUILD_DIR)/route/$(DESIGN_NAME).odb
 HOLD_BUFFERS ?= $(wildcard $(BUILD_DIR)/*/hold_buffers.tsv)
-REPORT_DIR ?= $(BUILD_DIR)/reports
 CLOCK_PARASITICS ?= auto
 CLOCK_SETTINGS ?=
 HOLD_PARASITICS ?= $(dir $(REPORT_DB)){tag}.spef
@@ -404,11 +449,11 @@ hold-report-cases:
 # which the port budgets count from, at tt and ff on the sign-off's parasitics
 OUTPUT_HOLD_CORNERS := tt_025C_1v80 ff_n40C_1v95
 OUTPUT_HOLD_PORTS := chn_*
-OUTPUT_HOLD_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+OUTPUT_HOLD_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 
 # a SPEF of another layout would still read, so the sign-off's must be newer than the layout
 .PHONY: output-hold
-output-hold: $(BUILD_DIR)/final/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
+output-hold: $(FINAL_DIR)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
 	@mkdir -p $(REPORT_DIR)/output_hold
 	@for corner in $(OUTPUT_HOLD_CORNERS); do \
 	  test $(OUTPUT_HOLD_PARASITICS)/$$corner.spef -nt $< \
@@ -421,7 +466,7 @@ output-hold: $(BUILD_DIR)/final/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
 	done | tee $(REPORT_DIR)/output_hold.txt
 
 # slews at the slow corner on the sign-off's parasitics, the pins within 15% of the limit by kind
-SLEW_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics/ss_100C_1v60.spef
+SLEW_PARASITICS ?= $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 slew-report slew-report-cases: THREADS = 4
 
 .PHONY: slew-report slew-report-cases
@@ -461,25 +506,26 @@ $(BUILD_DIR)/final/$(DESIGN_NAME).gds: $(BUILD_DIR)/final/$(DESIGN_NAME).def flo
 final: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
 
 # picture of the routed design
-$(BUILD_DIR)/final/$(DESIGN_NAME).png: $(BUILD_DIR)/final/$(DESIGN_NAME).def flow/picture.tcl $(MACRO_LEFS)
+$(FINAL_DIR)/$(DESIGN_NAME).png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl $(MACRO_LEFS)
 	DEF_FILE=$< IMAGE_FILE=$@ $(LAYOUT_VIEWER) flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
 # picture of the spare islands over the memories and cells of the routed design
-$(BUILD_DIR)/final/spares.png: $(BUILD_DIR)/final/$(DESIGN_NAME).def flow/spare_picture.py $(CELL_LEF) $(MACRO_LEFS)
-	python3 flow/spare_picture.py --def $< --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) --out $@
+SPARES_ROUTED := $(SPARES_USED:%/spare_choice.tsv=%/touched_nets.tsv)
+$(FINAL_DIR)/spares.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/spare_picture.py $(CELL_LEF) $(MACRO_LEFS) $(SPARES_USED)
+	python3 flow/spare_picture.py --def $< --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) $(SPARES_USED:%=--used %) \
+	  $(SPARES_ROUTED:%=--nets %) --out $@
 
 # hand-off views for the top level, from the antenna stage's database and the final layout
-HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SPEFS := $(CORNERS:%=$(ANTENNA_DIR)/%.spef)
-HANDOFF_INPUTS := $(ANTENNA_DIR)/$(DESIGN_NAME).odb $(HANDOFF_SPEFS) flow/handoff.tcl flow/handoff_model.tcl \
+HANDOFF_SPEFS := $(CORNERS:%=$(LAYOUT_DIR)/%.spef)
+HANDOFF_INPUTS := $(LAYOUT_DB) $(HANDOFF_SPEFS) flow/handoff.tcl flow/handoff_model.tcl \
   flow/handoff_constraints.tcl $(FLOW_INPUTS) $(SHIFT_SDC_FILE)
 HANDOFF_HOLD_REPORT := hold_report.txt hold_report.tsv
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .v .lef $(HANDOFF_CORNERS:%=_func_%.sdc) \
   $(HANDOFF_CORNERS:%=_shift_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)) \
   $(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%)
 
-$(HANDOFF_SPEFS): $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
+$(HANDOFF_SPEFS): $(LAYOUT_DB) ;
 $(BUILD_DIR)/final/$(DESIGN_NAME).v: $(BUILD_DIR)/final/$(DESIGN_NAME).def ;
 
 $(HANDOFF_DIR)/work/inputs.sha256: $(HANDOFF_INPUTS) FORCE
@@ -489,13 +535,13 @@ $(HANDOFF_DIR)/work/inputs.sha256: $(HANDOFF_INPUTS) FORCE
 
 # abstract
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/work/inputs.sha256
-	STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(HANDOFF_DIR) $(PNR_TCL) flow/handoff.tcl \
+	STAGE_INPUT=$(LAYOUT_DB) RESULTS_DIR=$(HANDOFF_DIR) $(PNR_TCL) flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/handoff.log; exit 1; }
 
 # constraints of each mode as timed on the built trees, one session a corner
 define handoff_constraints
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_%.sdc: $(HANDOFF_DIR)/work/inputs.sha256
-	CONSTRAINTS_MODE=$(1) CONSTRAINTS_CORNER=$$* SDC_FILE=$(2) STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
+	CONSTRAINTS_MODE=$(1) CONSTRAINTS_CORNER=$$* SDC_FILE=$(2) STAGE_INPUT=$(LAYOUT_DB) \
 	  RESULTS_DIR=$(HANDOFF_DIR) $(PNR_TCL) flow/handoff_constraints.tcl > $(HANDOFF_DIR)/work/sdc_$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/work/sdc_$(1)_$$*.log; exit 1; }
 endef
@@ -507,30 +553,30 @@ $(HANDOFF_DIR)/work/func_model.sdc: $(HANDOFF_DIR)/work/inputs.sha256
 	sed '/^ *set_driving_cell/d' $(SDC_FILE) > $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/work/func_model.sdc
-	MODEL_CORNER=$* SDC_FILE=$< STAGE_INPUT=$(ANTENNA_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(HANDOFF_DIR) \
+	MODEL_CORNER=$* SDC_FILE=$< STAGE_INPUT=$(LAYOUT_DB) RESULTS_DIR=$(HANDOFF_DIR) \
 	  $(PNR_TCL) flow/handoff_model.tcl > $(HANDOFF_DIR)/work/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/work/model_$*.log; exit 1; }
 
 # layout, netlist and parasitics as built
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final/$(DESIGN_NAME).v
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DIR)/$(DESIGN_NAME).v
 	@mkdir -p $(@D)
 	cp $< $@
 
 define handoff_spef
-$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).spef: $(ANTENNA_DIR)/$(firstword $(subst _, ,$(1))).spef
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).spef: $(LAYOUT_DIR)/$(firstword $(subst _, ,$(1))).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # the hold report as make hold-report wrote it, which must be newer than the layout
-$(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(REPORT_DIR)/% $(ANTENNA_DIR)/$(DESIGN_NAME).odb
-	@test $< -nt $(ANTENNA_DIR)/$(DESIGN_NAME).odb \
-	  || { echo "handoff: $< is older than $(ANTENNA_DIR)/$(DESIGN_NAME).odb, run make hold-report on it"; exit 1; }
+$(HANDOFF_HOLD_REPORT:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(REPORT_DIR)/% $(LAYOUT_DB)
+	@test $< -nt $(LAYOUT_DB) \
+	  || { echo "handoff: $< is older than $(LAYOUT_DB), run make hold-report on it"; exit 1; }
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -560,7 +606,7 @@ handoff-check: $(MACRO_LEFS) $(MACRO_LIBS)
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(dir $(HANDOFF_CHECK_REPORT))
 	@{ export HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) CHECK_WORK=$(HANDOFF_CHECK_DIR); \
 	echo "hand-off checks on $(HANDOFF_CHECK_VIEWS)"; \
-	$(call handoff_session,lef,DIE_DEF=$(BUILD_DIR)/final/$(DESIGN_NAME).def $(PNR_TCL) scripts/handoff_lef_check.tcl) \
+	$(call handoff_session,lef,DIE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(PNR_TCL) scripts/handoff_lef_check.tcl) \
 	$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,sdc_$(mode)_$(corner), \
 	  CHECK_MODE=$(mode) CHECK_CORNER=$(corner) $(PNR_TCL) scripts/handoff_sdc_check.tcl))) \
 	$(foreach view,flat model,$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_session,$(view)_$(corner), \
@@ -591,20 +637,48 @@ handoff-check-cases:
 	    echo "$(case): failed without its message, see $$log"; exit 1; \
 	  fi;)
 
-# metal-only ECO with spare cells, rehearsed on the final layout
+# metal-only ECO with spare cells on version 1.4's final layout: the revision of version 1.4.1 by
+# default, and the rehearsal with ECO_NAME=eco_rehearsal ECO_CHANGES=eco/rehearsal/changes.tsv
 # The edit rewires spares by the change list. The router then works in a scratch session where every
 # other net is held as special wiring, since it moves neighbours and clock trunks whatever their wire
 # type, and only the touched nets' routing is spliced into the patched layout.
-ECO_NAME ?= eco_rehearsal
-ECO_CHANGES ?= eco/rehearsal/changes.tsv
+ECO_NAME ?= $(REVISION)
+ECO_CHANGES ?= eco/$(ECO_NAME)/changes.tsv
 ECO_START ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
 ECO_DIR := $(BUILD_DIR)/$(ECO_NAME)
 ECO_WORK := $(ECO_DIR)/work
-ECO_EDIT_INPUTS := $(ECO_START) $(ECO_CHANGES) flow/eco_edit.tcl $(FLOW_SETTINGS) $(CELL_LEF) $(MACRO_LEFS)
+ECO_FINAL := $(ECO_DIR)/final
+ECO_CHOICE := $(if $(filter connections,$(shell head -1 $(ECO_CHANGES) | cut -f4)),$(ECO_WORK)/spare_choice.tsv)
+ECO_BASE := $(wildcard $(dir $(ECO_CHANGES))base.sha256)
+ECO_CHOOSE_ARGS ?=
+ECO_EDIT_INPUTS := $(ECO_START) $(ECO_CHANGES) $(ECO_CHOICE) $(ECO_BASE:%=$(ECO_WORK)/base.ok) flow/eco_edit.tcl \
+  $(FLOW_SETTINGS) $(CELL_LEF) $(MACRO_LEFS)
 ECO_ROUTE_INPUTS := $(ECO_WORK)/patched.def $(ECO_WORK)/touched_nets.tsv flow/eco_route.tcl $(FLOW_SETTINGS) \
   $(CELL_LEF) $(MACRO_LEFS)
 
 eco-rehearsal eco-rehearsal-timing eco-splice-cases: THREADS = 4
+
+# The masks of a metal revision come from the base layers as taped out, so the start layout, rebuilt
+# from this tree's flow, must have the checksum of version 1.4's final DEF.
+$(ECO_WORK)/base.ok: $(ECO_START) $(ECO_BASE)
+	@mkdir -p $(@D)
+	@echo "$$(cat $(ECO_BASE))  $(ECO_START)" | sha256sum --check --strict \
+	  || { echo "eco: $(ECO_START) is not the start layout whose checksum $(ECO_BASE) gives"; exit 1; }
+	@touch $@
+
+# a change list written as a netlist names cell types, and each spare is chosen by the length and
+# crowding of its routes on the start layout
+$(ECO_WORK)/choose.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO_CHOOSE_ARGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_WORK)/spare_choice.tsv: $(ECO_START) $(ECO_CHANGES) flow/eco_choose.py $(ECO_WORK)/choose.args
+	@mkdir -p $(@D)
+	python3 flow/eco_choose.py --def $(ECO_START) --changes $(ECO_CHANGES) $(ECO_CHOOSE_ARGS) --out $@.new > $(@D)/choose.log 2>&1 \
+	  || { tail -5 $(@D)/choose.log; exit 1; }
+	@tail -1 $(@D)/choose.log
+	mv $@.new $@
 
 $(ECO_WORK)/edit.sha256: $(ECO_EDIT_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -612,7 +686,7 @@ $(ECO_WORK)/edit.sha256: $(ECO_EDIT_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_WORK)/patched.def: $(ECO_WORK)/edit.sha256
-	START_DEF=$(ECO_START) CHANGES_FILE=$(ECO_CHANGES) ECO_WORK=$(ECO_WORK) $(PNR_TCL) flow/eco_edit.tcl \
+	START_DEF=$(ECO_START) CHANGES_FILE=$(ECO_CHANGES) SPARE_CHOICE=$(ECO_CHOICE) ECO_WORK=$(ECO_WORK) $(PNR_TCL) flow/eco_edit.tcl \
 	  > $(ECO_WORK)/edit.log 2>&1 || { tail -20 $(ECO_WORK)/edit.log; exit 1; }
 	@grep '^eco edit:' $(ECO_WORK)/edit.log
 
@@ -629,27 +703,39 @@ $(ECO_WORK)/routed.def: $(ECO_WORK)/route.sha256
 
 ECO_SPLICE = python3 flow/eco_splice.py --start $(ECO_START) --touched $(ECO_WORK)/touched_nets.tsv
 
-$(ECO_DIR)/$(DESIGN_NAME).def: $(ECO_WORK)/routed.def $(ECO_WORK)/patched.def $(ECO_WORK)/touched_nets.tsv \
+$(ECO_FINAL)/$(DESIGN_NAME).def: $(ECO_WORK)/routed.def $(ECO_WORK)/patched.def $(ECO_WORK)/touched_nets.tsv \
   $(ECO_START) flow/eco_splice.py
+	@mkdir -p $(@D)
 	$(ECO_SPLICE) --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def --out $@
 
-$(ECO_DIR)/$(DESIGN_NAME).v: $(ECO_DIR)/$(DESIGN_NAME).def $(ECO_WORK)/$(DESIGN_NAME).v
+$(ECO_FINAL)/$(DESIGN_NAME).v: $(ECO_FINAL)/$(DESIGN_NAME).def $(ECO_WORK)/$(DESIGN_NAME).v
 	cp $(ECO_WORK)/$(DESIGN_NAME).v $@
 
-$(ECO_DIR)/$(DESIGN_NAME).gds: $(ECO_DIR)/$(DESIGN_NAME).def flow/stream.py $(MACRO_LEFS)
+$(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).def flow/stream.py $(MACRO_LEFS)
 	klayout -b -r flow/stream.py -rd design=$(DESIGN_NAME) -rd def_file=$< -rd gds_file=$@ \
 	  -rd layer_map=$(STREAM_MAP) -rd lef_files="$(STREAM_LEFS)" -rd cell_layouts="$(STREAM_LAYOUTS)" 2>&1 | tee $(@D)/stream.log
 
-.PHONY: eco-rehearsal eco-rehearsal-timing eco-splice-cases
-eco-rehearsal: $(addprefix $(ECO_DIR)/$(DESIGN_NAME),.def .v .gds)
+# the ECO's layout as a database, with the flow's extraction for each corner, for the reports and views
+$(ECO_DIR)/layout/$(DESIGN_NAME).odb: $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_database.tcl $(FLOW_INPUTS) $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$< RESULTS_DIR=$(@D) $(PNR_TCL) flow/eco_database.tcl > $(@D)/database.log 2>&1 \
+	  || { tail -20 $(@D)/database.log; exit 1; }
+	@grep -A4 '^clock  *setup WNS' $(@D)/database.log | head -20
+
+.PHONY: eco-layout eco-rehearsal eco-rehearsal-timing eco-splice-cases
+eco-layout: $(addprefix $(ECO_FINAL)/$(DESIGN_NAME),.def .v .gds) $(ECO_DIR)/layout/$(DESIGN_NAME).odb
+
+eco-rehearsal:
+	$(MAKE) --no-print-directory ECO_NAME=eco_rehearsal ECO_CHANGES=eco/rehearsal/changes.tsv \
+	  $(addprefix $(BUILD_DIR)/eco_rehearsal/final/$(DESIGN_NAME),.def .v .gds)
 
 # setup at ss and hold at ff and tt through each touched signal net, and the arrivals at the clock leaf
 # that took the spare flop, on both layouts extracted alike
 ECO_TIMING_DIR := $(ECO_DIR)/timing
 ECO_TIMING_before := $(ECO_START)
-ECO_TIMING_after := $(ECO_DIR)/$(DESIGN_NAME).def
+ECO_TIMING_after := $(ECO_FINAL)/$(DESIGN_NAME).def
 
-eco-rehearsal-timing: $(ECO_DIR)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
+eco-rehearsal-timing: $(ECO_FINAL)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
 	@mkdir -p $(ECO_TIMING_DIR)
 	@$(foreach layout,before after, \
 	  LAYOUT_DEF=$(ECO_TIMING_$(layout)) TOUCHED_NETS=$(ECO_WORK)/touched_nets.tsv TIMING_WORK=$(ECO_TIMING_DIR)/$(layout) \
@@ -664,7 +750,7 @@ eco_moved_wire_ERROR := untouched net .* differs from the start
 eco_unrouted_FILE := routed
 eco_unrouted_ERROR := touched net .* has no routing
 
-eco-splice-cases: $(ECO_DIR)/$(DESIGN_NAME).def
+eco-splice-cases: $(ECO_FINAL)/$(DESIGN_NAME).def
 	@mkdir -p $(ECO_DIR)/cases
 	@$(foreach case,eco_moved_wire eco_unrouted, \
 	  layout=$(ECO_DIR)/cases/$(case).def; log=$(ECO_DIR)/cases/$(case).log; \
@@ -683,8 +769,8 @@ eco-splice-cases: $(ECO_DIR)/$(DESIGN_NAME).def
 # power, area and setup slack by class of cell, from the sign-off's power table at tt and the slow
 # corner's parasitics of the same layout
 POWER_CLASSES_DIR ?= $(BUILD_DIR)/reports/power_classes
-POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
-POWER_LAYOUT ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 POWER_STAGES := floorplan scan_swap global_place scan_stitch place cts spares repair route eco slew antenna
 POWER_CLASSES = python3 scripts/power_classes.py --power $(1) --slack $(POWER_CLASSES_DIR)/cell_slack.tsv \
   --synth $(NETLIST) --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -712,6 +798,29 @@ power-classes-cases:
 	  echo "bad_number: failed without its message, see $(POWER_CLASSES_DIR)/bad_number.log"; exit 1; \
 	fi
 
+# version 1.4.1, a metal revision of version 1.4: its RTL and bench are this tree's with the revision's
+# patches applied to a copy, and its layout is version 1.4's final layout changed in metal alone
+REVISION_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
+DESIGN_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+REVISION_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_DIR)/src/design.json"))["files"]))')
+
+$(REVISION_DIR)/src/design.json: design.json $(DESIGN_SOURCES) $(REVISION_PATCHES) scripts/revision_sources.py
+	python3 scripts/revision_sources.py --design design.json $(REVISION_PATCHES:%=--patch %) --out $(@D)
+
+# the revision's RTL synthesized alone, the reference of the equivalence check
+ifneq ($(SYNTH_DIR),$(REVISION_DIR)/synth)
+$(REVISION_DIR)/synth/$(DESIGN_NAME).v: $(REVISION_DIR)/src/design.json FORCE
+	@$(MAKE) --no-print-directory $@ SYNTH_DIR=$(REVISION_DIR)/synth RTL_FILES="$(REVISION_RTL)"
+endif
+
+.PHONY: revision-sources revision-synth revision-xcheck
+revision-sources: $(REVISION_DIR)/src/design.json
+revision-synth: $(REVISION_DIR)/synth/$(DESIGN_NAME).v
+
+# the four-state check on the revision's RTL
+revision-xcheck: $(REVISION_DIR)/src/design.json
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(REVISION_DIR)/xcheck RTL_FILES="$(REVISION_RTL)"
+
 # landing checks, and the whole sign-off from the RTL to GDS
 .PHONY: ci signoff
 ci:
@@ -720,25 +829,44 @@ ci:
 # every own check runs even after a failure, and the target fails at the end if any did;
 # SIGNOFF_ARGS=--record renews the sign-off's record of figures in runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(BUILD_DIR)/final/$(DESIGN_NAME).gds
-	@mkdir -p $(BUILD_DIR)
-	signoff run signoff/swa.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || true
+SIGNOFF_LOG := $(SIGNOFF_DIR).log
+ifeq ($(RELEASE),1.4)
+SIGNOFF_INPUTS := $(FINAL_DIR)/$(DESIGN_NAME).gds
+SIGNOFF_RTL :=
+else
+SIGNOFF_INPUTS := $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v) $(LAYOUT_DB) $(REVISION_DIR)/synth/$(DESIGN_NAME).v
+SIGNOFF_RTL = RTL_FILES="$(REVISION_RTL)"
+endif
+
+signoff: $(SIGNOFF_INPUTS)
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || true
 	@failed=""; \
-	$(MAKE) xcheck || failed="$$failed xcheck"; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v || failed="$$failed scan-sim"; \
-	$(MAKE) clock-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
-	  CLOCK_PARASITICS='build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef' \
+	$(MAKE) xcheck $(SIGNOFF_RTL) || failed="$$failed xcheck"; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed scan-sim"; \
+	$(MAKE) clock-report REPORT_DB=$(LAYOUT_DB) CLOCK_PARASITICS='$(SIGNOFF_DIR)/parasitics/{corner}.spef' \
 	  || failed="$$failed clock-report"; \
-	$(MAKE) hold-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb \
+	$(MAKE) hold-report REPORT_DB=$(LAYOUT_DB) \
 	  HOLD_BUFFERS="$(BUILD_DIR)/repair/hold_buffers.tsv $(BUILD_DIR)/route/hold_buffers.tsv $(BUILD_DIR)/eco/hold_buffers.tsv" \
-	  HOLD_PARASITICS='build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef' \
+	  HOLD_PARASITICS='$(SIGNOFF_DIR)/parasitics/{corner}.spef' \
 	  || failed="$$failed hold-report"; \
-	$(MAKE) slew-report REPORT_DB=$(ANTENNA_DIR)/$(DESIGN_NAME).odb || failed="$$failed slew-report"; \
+	$(MAKE) slew-report REPORT_DB=$(LAYOUT_DB) || failed="$$failed slew-report"; \
 	$(MAKE) output-hold || failed="$$failed output-hold"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) spare-check spare-check-cases || failed="$$failed spare-check"; \
-	$(MAKE) handoff handoff-check $(BUILD_DIR)/final/$(DESIGN_NAME).png $(BUILD_DIR)/final/spares.png || failed="$$failed handoff"; \
+	$(MAKE) spare-check spare-check-cases eco-choose-cases || failed="$$failed spare-check"; \
+	$(MAKE) handoff handoff-check $(FINAL_DIR)/$(DESIGN_NAME).png $(FINAL_DIR)/spares.png || failed="$$failed handoff"; \
+	$(if $(filter 1.4.1,$(RELEASE)),$(MAKE) handoff-lef-compare || failed="$$failed handoff-lef-compare";) \
 	$(MAKE) workload-figures || failed="$$failed workload-figures"; \
-	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log || failed="$$failed signoff"; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# a metal revision leaves the abstract that the top level placed as it was
+.PHONY: handoff-lef-compare
+handoff-lef-compare: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	$(MAKE) --no-print-directory RELEASE=1.4 $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef
+	@if cmp $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $<; then \
+	  echo "handoff: $< equals version 1.4's abstract"; \
+	else \
+	  echo "handoff: $< differs from version 1.4's abstract"; exit 1; \
+	fi

@@ -198,8 +198,11 @@ while {[gets $stream line] >= 0} {
   set fields [split $line \t]
   if {$header eq ""} {
     set header $fields
+    if {$header eq {change name cell connections}} {
+      break
+    }
     if {$header ne {change net cell point label}} {
-      utl::error FLW 125 "$changes_file: header is '$header', not 'change net cell point label'"
+      utl::error FLW 125 "$changes_file: header is '$header', not 'change net cell point label' or 'change name cell connections'"
     }
     continue
   }
@@ -272,6 +275,131 @@ while {[gets $stream line] >= 0} {
     }
     default {
       utl::error FLW 132 "$changes_file: unknown change $change"
+    }
+  }
+}
+
+# A change list as a netlist: new nets, spares with their pins' nets, and existing pins moved to
+# other nets. Each spare takes the instance that the choice gives it, and an input that the list
+# leaves out stays on its tie.
+if {$header eq {change name cell connections}} {
+  set chosen [dict create]
+  set chosen_pins [dict create]
+  set choice_file $::env(SPARE_CHOICE)
+  set choices [open $choice_file]
+  if {[gets $choices] ne "name\tinstance\tx_um\ty_um\tcost\tconnections"} {
+    utl::error FLW 150 "$choice_file: header not read"
+  }
+  while {[gets $choices line] >= 0} {
+    lassign [split $line \t] name instance x y cost pins
+    dict set chosen $name $instance
+    dict set chosen_pins $name $pins
+  }
+  close $choices
+
+  set rows {}
+  while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      utl::error FLW 151 "$changes_file: line not read: $line"
+    }
+    lappend rows $fields
+  }
+
+  # new nets first, so that any row can name them
+  foreach fields $rows {
+    lassign $fields change name cell connections
+    if {$change eq "net"} {
+      new_net $name
+      incr count
+    }
+  }
+
+  set moves [open $work/pins_moved.tsv w]
+  puts $moves "instance\tpin\tfrom_net\tto_net"
+  foreach fields $rows {
+    lassign $fields change name cell connections
+    switch -- $change {
+      net - avoid {
+      }
+      spare {
+        if {![dict exists $chosen $name]} {
+          utl::error FLW 152 "$choice_file chooses no instance for $name"
+        }
+        # the choice may take an alternative cell, with the pins renamed to its own
+        set inst [$block findInst [dict get $chosen $name]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ni [regsub -all {\([^)]*\)} [split $cell |] ""]
+            || ![is_free_spare $inst]} {
+          utl::error FLW 153 "[dict get $chosen $name] is no free spare of $cell"
+        }
+        set connections [dict get $chosen_pins $name]
+        foreach connection $connections {
+          lassign [split $connection =] pin net_name
+          set iterm [$inst findITerm $pin]
+          set net [$block findNet $net_name]
+          if {$iterm eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 154 "$changes_file: $name has no pin $pin or the layout no net $net_name"
+          }
+          move_pin $iterm $net $name
+          if {[$net getSigType] eq "CLOCK"} {
+            touch $net clock_leaf
+          } elseif {$pin eq "SCE"} {
+            touch $net scan_enable
+          } else {
+            touch $net signal
+          }
+        }
+        incr count
+        puts [format "eco edit: %-14s %-28s %s" $name [$inst getName] $connections]
+      }
+      pin {
+        regexp {^(.*)/([^/]+)$} $name -> instance_name pin
+        set inst [$block findInst $instance_name]
+        set net [$block findNet $connections]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || $net eq "NULL"} {
+          utl::error FLW 155 "$changes_file: no pin $name or no net $connections"
+        }
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old eq "NULL"} {
+          utl::error FLW 156 "$name is open, so there is nothing to move"
+        }
+        touch $old signal
+        $iterm disconnect
+        $iterm connect $net
+        touch $net signal
+        puts $moves [join [list $instance_name $pin [$old getName] [$net getName]] \t]
+        incr count
+        puts [format "eco edit: pin %s moved from %s to %s" $name [$old getName] [$net getName]]
+      }
+      default {
+        utl::error FLW 157 "$changes_file: unknown change $change"
+      }
+    }
+  }
+  close $moves
+
+  # every net of the list has a driver, and a new one at least one load
+  foreach fields $rows {
+    lassign $fields change name
+    if {$change ne "net"} {
+      continue
+    }
+    set net [$block findNet $name]
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$drivers != 1 || $loads == 0} {
+      utl::error FLW 158 "new net $name has $drivers drivers and $loads loads"
     }
   }
 }

@@ -72,11 +72,20 @@ puts "eco route: [llength $held] nets held with $shapes shapes, [dict size $touc
 # on the signal layers there too.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -verbose
-file delete $work/route_drc.rpt
-detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer
+
+# A call that leaves a violation or two among the spares' pins is followed by another, which goes on
+# from its wires.
+for {set call 1} {$call <= 3} {incr call} {
+  file delete $work/route_drc.rpt
+  detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+  if {![file exists $work/route_drc.rpt] || [file size $work/route_drc.rpt] == 0} {
+    break
+  }
+  puts "eco route: detailed routing call $call leaves violations"
+}
 if {[file exists $work/route_drc.rpt] && [file size $work/route_drc.rpt] > 0} {
-  utl::error FLW 144 "detailed routing leaves violations, see $work/route_drc.rpt"
+  utl::error FLW 144 "detailed routing leaves violations after three calls, see $work/route_drc.rpt"
 }
 
 # every touched net wired

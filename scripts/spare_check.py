@@ -5,6 +5,8 @@ Measured: the mix of every island, the spare area and the count of each type, th
 is held by its island's tie cell, and the distance from every cell with a logic function to the
 nearest island that holds every type, counted to that island's farthest spare (Manhattan, centre to
 centre). Cells in rows narrower than spare_region_min_width_um are held to spare_column_distance_um.
+Spares that an ECO used (--used, a table with an instance column) must be off their ties and are
+counted apart, and the coverage that the islands still holding every free type give is reported.
 """
 
 import argparse
@@ -115,6 +117,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' sizes")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report", help="text file for the table of islands")
+    parser.add_argument("--used", help="table of the spares that an ECO used, with an instance column")
     args = parser.parse_args()
 
     try:
@@ -130,6 +133,15 @@ def main():
         area_low, area_high = (float(value) for value in settings["spare_area_um2"].split())
         sizes = read_sizes(args.lef)
         rows, components, nets = read_def(args.def_file)
+        used = set()
+        if args.used:
+            table = [line.rstrip("\n").split("\t") for line in open(args.used) if line.strip()]
+            if not table or "instance" not in table[0]:
+                raise Unparsed(f"{args.used} has no instance column")
+            column = table[0].index("instance")
+            used = {fields[column] for fields in table[1:]}
+            if not used:
+                raise Unparsed(f"{args.used} lists no spare")
     except (OSError, KeyError, ValueError, Unparsed) as error:
         sys.exit(f"spare check: {error}")
 
@@ -182,14 +194,22 @@ def main():
         for instance, pin in pins:
             connected[instance].add(net)
     untied = []
+    still_tied = []
     for island, cells in islands.items():
         for name, master, _ in cells:
-            if master != tie and (not connected[name] or
-                                  any(tie_nets.get(net) != island for net in connected[name])):
+            tied = bool(connected[name]) and all(tie_nets.get(net) == island for net in connected[name])
+            if master != tie and name not in used and not tied:
                 untied.append(name)
+            if name in used and (tied or not connected[name]):
+                still_tied.append(name)
     if untied:
         faults.append(f"{len(untied)} spares are not held by their own island's tie cell alone, "
                       f"such as {sorted(untied)[0]}")
+    if still_tied:
+        faults.append(f"{len(still_tied)} spares listed as used are still on their ties, such as {sorted(still_tied)[0]}")
+    spare_names = {name for cells in islands.values() for name, _, _ in cells}
+    if used - spare_names:
+        faults.append(f"{len(used - spare_names)} cells listed as used are no spares, such as {sorted(used - spare_names)[0]}")
 
     # coverage, to each full island's farthest spare
     segments = defaultdict(list)
@@ -231,6 +251,24 @@ def main():
                 faults.append(f"{len(beyond[kind])} cells in the {kind} lie beyond {allowed:g} um of a full island, "
                               f"the farthest {farthest[kind][1]} at {farthest[kind][0]:.1f} um")
 
+    # coverage that the islands with every type still free give, after an ECO
+    remaining = None
+    if used and full:
+        whole = [island for island in full if not any(name in used for name, _, _ in islands[island])]
+        remaining = {"regions": (float("inf"), "-"), "columns": (float("inf"), "-")}
+        if whole:
+            points_left = [np.array([centre for _, _, centre in islands[island]]) for island in whole]
+            left = np.full(len(logic), np.inf)
+            for points in points_left:
+                reach = np.max(np.abs(cell_points[:, None, 0] - points[None, :, 0]) +
+                               np.abs(cell_points[:, None, 1] - points[None, :, 1]), axis=1)
+                left = np.minimum(left, reach)
+            remaining = {"regions": (0.0, "-"), "columns": (0.0, "-")}
+            for (name, centre, y), distance in zip(logic, left):
+                kind = "columns" if in_column(name, centre, y) else "regions"
+                if distance > remaining[kind][0]:
+                    remaining[kind] = (float(distance), name)
+
     lines = [f"spare cells of {args.def_file}",
              f"islands {len(islands)}, of them with every type {len(full)}",
              f"spare cells {sum(totals.values())}, area {area:.1f} um2 (planned {area_low:g} to {area_high:g})",
@@ -242,6 +280,16 @@ def main():
                  f"planned {limit:g}")
     lines.append(f"farthest in the columns beside the memories: {farthest['columns'][0]:.1f} um "
                  f"({farthest['columns'][1]}), planned {column_limit:g}")
+    if used:
+        kinds = Counter(components[name][0] for name in used if name in components)
+        lines.append(f"used by the ECO: {len(used)} spares in {len({spare_name.match(name).group(1) for name in used if spare_name.match(name)})} islands, "
+                     + ", ".join(f"{count} {master.split('__')[-1]}" for master, count in sorted(kinds.items())))
+        lines.append(f"free: {sum(totals.values()) - len(islands) - len(used)} spares besides the tie cells")
+        if remaining is not None:
+            whole_count = len([island for island in full if not any(name in used for name, _, _ in islands[island])])
+            lines.append(f"islands with every type still free: {whole_count}")
+            lines.append(f"remaining coverage in the regions: {remaining['regions'][0]:.1f} um ({remaining['regions'][1]}), "
+                         f"in the columns: {remaining['columns'][0]:.1f} um ({remaining['columns'][1]})")
     text = "\n".join(lines)
     print(text)
     if args.report:

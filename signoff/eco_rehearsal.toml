@@ -1,5 +1,5 @@
 # The included configuration takes its layout from build/swa/$stage/, so this one runs with
-# -D stage=eco_rehearsal.
+# -D stage=eco_rehearsal/final.
 include = "signoff/swa.toml"
 
 # Each listed layer is compared with the start, so every layer that carries wires or vias is listed
