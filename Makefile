@@ -239,7 +239,8 @@ spare-check: $(FINAL_DIR)/$(DESIGN_NAME).def
 spare-check-cases: $(FINAL_DIR)/$(DESIGN_NAME).def
 	@mkdir -p $(BUILD_DIR)/cases
 	@tests/cases/spare_island_removed.py $< $(BUILD_DIR)/cases/spare_island_removed.def
-	@if $(SPARE_CHECK) --def $(BUILD_DIR)/cases/spare_island_removed.def > $(BUILD_DIR)/cases/spare_island_removed.log 2>&1; then \
+	@if $(SPARE_CHECK) --def $(BUILD_DIR)/cases/spare_island_removed.def $(SPARES_USED:%=--used %) \
+	  > $(BUILD_DIR)/cases/spare_island_removed.log 2>&1; then \
 	  echo "spare_island_removed: passed, but must fail"; exit 1; \
 	elif grep -q "^spare check: FAIL .* cells in the regions lie beyond" $(BUILD_DIR)/cases/spare_island_removed.log; then \
 	  echo "spare_island_removed: failed as it must: $$(grep -m 1 '^spare check: FAIL' $(BUILD_DIR)/cases/spare_island_removed.log)"; \
@@ -861,12 +862,19 @@ signoff: $(SIGNOFF_INPUTS)
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-# a metal revision leaves the abstract that the top level placed as it was
+# a metal revision leaves the abstract that the top level placed as it was, pin by pin in whatever
+# order, and a copy with one pin moved must fail
 .PHONY: handoff-lef-compare
 handoff-lef-compare: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 	$(MAKE) --no-print-directory RELEASE=1.4 $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef
-	@if cmp $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $<; then \
-	  echo "handoff: $< equals version 1.4's abstract"; \
+	python3 scripts/lef_compare.py $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $<
+	@mkdir -p $(HANDOFF_DIR)/work/cases
+	@sed '0,/^      LAYER met4 ;/{n;s/RECT  *\([0-9.]*\)/RECT  1\1/}' $< > $(HANDOFF_DIR)/work/cases/moved_pin.lef
+	@if python3 scripts/lef_compare.py $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(HANDOFF_DIR)/work/cases/moved_pin.lef \
+	  > $(HANDOFF_DIR)/work/cases/moved_pin.log 2>&1; then \
+	  echo "moved_pin: passed, but must fail"; exit 1; \
+	elif grep -q "^lef compare: FAIL pin .* differs" $(HANDOFF_DIR)/work/cases/moved_pin.log; then \
+	  echo "moved_pin: failed as it must: $$(head -1 $(HANDOFF_DIR)/work/cases/moved_pin.log)"; \
 	else \
-	  echo "handoff: $< differs from version 1.4's abstract"; exit 1; \
+	  echo "moved_pin: failed without its message, see $(HANDOFF_DIR)/work/cases/moved_pin.log"; exit 1; \
 	fi
