@@ -3,6 +3,8 @@ Integration notes
 
 The switchover aligner is handed to the modulator's top level as a hard block with its GDS, an abstract LEF, a netlist, Liberty timing views for the slow, typical and fast corners, extracted SPEF, the constraints of both modes and the hold report. The views are built by ``make handoff`` from the routed database and checked by ``make handoff-check``.
 
+Metal revision 1.4.1 keeps the abstract of version 1.4 pin for pin, so a top level placed with version 1.4 takes it unchanged. Its Liberty views, netlist and SPEF are rebuilt from the revision's layout. Software tells the two apart by ``ID`` bits 7:0 (0x01 and 0x02).
+
 Placement at the top level
 --------------------------
 

@@ -669,6 +669,8 @@ The hold-off register and the ``ID`` change fit the spares in reach. ``BEAM_FLAG
 Release
 -------
 
+Metal revision 1.4.1 is built by ``make signoff`` from this tree: version 1.4's layout, checked by checksum, with the change of the Metal revision 1.4.1 section. It is not signed off. The slew limit fails on the ``BEAM_FLAGS`` tree (1.424 ns at ss) and the clock-pin slew limit on the leaf of the new register (151.65 ps at tt), and both stand in ``signoff/pending`` (``runs/eco_02_status_bits.rst``, ``runs/signoff_10.rst``). Every other check passes, and it draws 119.85 mW at tt with 546,806 um2 of cells. Version 1.4 stays signed off.
+
 Version 1.4 is built from commit 3256a98 and is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_09.rst``). It adds the spare cells of the Spare cells section to the layout of version 1.3, with the RTL of version 1.2, and draws 119.83 mW at tt with 546,806 um2 of cells, the spares' 6,231 um2 included. The metal-only ECO that a fix will use was rehearsed on a copy of its final layout (``runs/eco_01_rehearsal.rst``).
 
 Version 1.3 is built from commit 1b642fa and was signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_08.rst``). It sizes cells for power and area (Sizing for power, Clock gating) with the RTL of version 1.2 and draws 119.98 mW at tt with 540,148 um2 of cells.
