@@ -47,3 +47,4 @@ release_1.1_6975631,final,0.107,0.000,0.095,0,0,564635
 release_1.2_fef5761,final,0.177,0.000,0.051,0,0,548273
 release_1.3_1b642fa,final,0.159,0.000,0.062,0,0,540148
 release_1.4_3256a98,final,0.160,0.000,0.061,0,0,546806
+release_1.4.1_d6bcc72,final,0.160,0.000,0.061,0,0,546806
