@@ -108,4 +108,4 @@ The two slews fall by more than 20 ps, for the causes above. No other margin mov
 Not run or open
 ---------------
 
-A layout of the hold-off register and ``ID`` alone was not built, since the revision's RTL asks for all three fields and equivalence would fail without ``BEAM_FLAGS``. The eqcheck run of the ECO netlist against the revision's RTL was left undecided when given the revision's synthesis hints, which do not match the version 1.4 netlist. The sign-off's equivalence and RTL checks stand for it.
+A layout of the hold-off register and ``ID`` alone was not built, since the revision's RTL asks for all three fields and equivalence would fail without ``BEAM_FLAGS``. The project's own equivalence run (``make equiv``) of the ECO netlist against the revision's RTL was left undecided when given the revision's synthesis hints, which do not match the version 1.4 netlist. The sign-off's equivalence and RTL checks stand for it.

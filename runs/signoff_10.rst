@@ -5,7 +5,7 @@ make signoff from a clean checkout at d6bcc72, metal revision 1.4.1
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits stand beside the clone)
    PASS  design       14 of 14     PASS  slack        36 of 36     PASS  power        5 of 5
    PASS  size         2 of 2       PASS  macros       11 of 11     PASS  gatesim      24 of 24
    PASS  structure    6 of 6       PASS  equiv        6 of 6       PASS  ir           2 of 2
