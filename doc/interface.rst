@@ -317,8 +317,8 @@ Registers are 32 bits wide and addressed by word. Reserved bits and unused addre
    * - 0x0100
      - ``ID``
      - ro
-     - 0x5357_4102
-     - block identifier; bits 7:0 are the layout's revision, 0x01 for versions 1.0 to 1.4 and 0x02 for 1.4.1
+     - 0x5357_4103
+     - block identifier; bits 7:0 are the layout's revision, 0x01 for versions 1.0 to 1.4, 0x02 for 1.4.1 and 0x03 for 1.5
    * - 0x0101
      - ``ENABLE``
      - rw

@@ -143,6 +143,7 @@ module swa #(
 
   logic         saturation_event;
   logic         slot_realign_event;
+  logic         holdoff_event;
 
   logic [7:0]   seg_pending;
   logic [255:0] seg_target;
@@ -313,7 +314,8 @@ module swa #(
     .cordic_saturated  (cordic_saturated),
     .pipe_enable       (pipe_enable),
     .saturation_event  (saturation_event),
-    .slot_realign_event(slot_realign_event)
+    .slot_realign_event(slot_realign_event),
+    .holdoff_event     (holdoff_event)
   );
 
   // schedule and control
@@ -394,6 +396,7 @@ module swa #(
     .consumed_copy     (consumed_copy),
     .saturation_event  (saturation_event),
     .slot_realign_event(slot_realign_event),
+    .holdoff_event     (holdoff_event),
     .beam_enable       (beam_enable),
     .beam_restart      (beam_restart),
     .low_mark          (low_mark),

@@ -13,7 +13,8 @@ module swa_output (
   input  logic        cordic_saturated,
   output logic        pipe_enable,
   output logic        saturation_event,
-  output logic        slot_realign_event
+  output logic        slot_realign_event,
+  output logic        holdoff_event
 );
 
   logic       holdoff_q;
@@ -30,6 +31,9 @@ module swa_output (
     holdoff_q <= chn_holdoff;
     slot_q <= chn_slot;
   end
+
+  // the hold-off as registered at the pin, for STATUS.HOLD_OFF
+  assign holdoff_event = holdoff_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
