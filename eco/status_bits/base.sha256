@@ -1,1 +1,0 @@
-83e63b825e8a05bf9fecc2dc28b872dadab07a9d3447a94c314c70c0d639e0b6
