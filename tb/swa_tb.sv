@@ -157,6 +157,23 @@ module swa_tb;
     return board.cycle + longint'($floor((time_ns - smp_edge_ns) / smp_period));
   endfunction
 
+  // nearest approach of a rising edge of clk_ring to one of clk_smp. The edges of clk_ring fall into four phases of
+  // clk_smp, which drift by about 5 ps in 200 ns.
+  function automatic real ring_clearance();
+    real phase;
+    real clearance;
+    clearance = smp_period;
+    for (int k = 0; k < 4; k++) begin
+      phase = ring_fall_ns + (real'(k) + 0.5) * ring_period - smp_edge_ns;
+      phase = phase - smp_period * $floor(phase / smp_period);
+      if (phase < clearance)
+        clearance = phase;
+      if (smp_period - phase < clearance)
+        clearance = smp_period - phase;
+    end
+    return clearance;
+  endfunction
+
   // shared state of the sequences
   logic [31:0] epoch_now;
   logic [31:0] epoch_past;
@@ -869,6 +886,84 @@ module swa_tb;
       chan.holdoff(at, length);
       chan.wait_until(at + length);
     end
+    holdoff_status();
+  endtask
+
+  // STATUS.HOLD_OFF set by a hold-off and cleared by its write or by rst_smp_n
+  task automatic holdoff_status();
+    int unsigned write_id;
+    int unsigned kept_id;
+    int unsigned clear_id;
+    int unsigned read_id;
+    longint write_open;
+    longint read_open;
+    real start_ns;
+    bit kept;
+    bit seen;
+    string kept_pattern;
+    string seen_pattern;
+    int unsigned waits;
+
+    ring.wait_idle();
+    chan.wait_cycles(20);
+    ring.write(REG_STATUS, 32'h10);
+    expect_register(REG_STATUS, 32'h10, 32'h0, "HOLD_OFF after its clearing write");
+    chan.holdoff(board.cycle + 2, 1);
+    chan.wait_cycles(8);
+    expect_register(REG_STATUS, 32'h10, 32'h10, "HOLD_OFF after a hold-off of one cycle");
+    ring.write(REG_STATUS, 32'hF);
+    expect_register(REG_STATUS, 32'h10, 32'h10, "HOLD_OFF after a write of 1 to bits 3:0");
+    ring.write(REG_STATUS, 32'h10);
+    expect_register(REG_STATUS, 32'h10, 32'h0, "HOLD_OFF after its clearing write");
+
+    // A clearing write and a read whose requests open at the same phase of clk_smp reach the register in the same
+    // cycle, so a hold-off of one cycle at the same offset from both openings must either reach the read or outlast
+    // the write, never both. The frames start only while no edge of clk_ring lies near one of clk_smp, because
+    // otherwise the drift between the two frames could move one crossing by a cycle.
+    kept_pattern = "";
+    seen_pattern = "";
+    for (int offset = -3; offset <= 8; offset++) begin
+      waits = 0;
+      while (ring_clearance() < 0.3 && waits < 200) begin
+        chan.wait_cycles(20);
+        waits++;
+      end
+      check(waits < 200, "bench: an edge of clk_ring stayed within 0.3 ns of one of clk_smp");
+      start_ns = ring_fall_ns + 4.0 * ring_period;
+      write_open = cycle_at(start_ns + 6.5 * ring_period);
+      read_open = cycle_at(start_ns + 50.5 * ring_period);
+      write_id = ring.post_access(0, REG_STATUS, 32'h10, 0, start_ns - 1.0);
+      kept_id = ring.post_access(1, REG_STATUS, 0, 0, start_ns + 16.0 * ring_period - 1.0);
+      clear_id = ring.post_access(0, REG_STATUS, 32'h10, 0, start_ns + 32.0 * ring_period - 1.0);
+      read_id = ring.post_access(1, REG_STATUS, 0, 0, start_ns + 48.0 * ring_period - 1.0);
+      chan.holdoff(write_open + offset, 1);
+      chan.holdoff(read_open + offset, 1);
+      ring.wait_frame(read_id);
+      check(ring.frames[write_id].open_cycle == write_open && ring.frames[read_id].open_cycle == read_open,
+            $sformatf("bench: HOLD_OFF frames opened in cycles %0d and %0d, planned %0d and %0d", ring.frames[write_id].open_cycle,
+                      ring.frames[read_id].open_cycle, write_open, read_open));
+      check(ring.frames[write_id].served && ring.frames[kept_id].served && ring.frames[clear_id].served
+            && ring.frames[read_id].served, "HOLD_OFF frames not served");
+      kept = ring.frames[kept_id].read_data[STATUS_HOLD_OFF];
+      seen = ring.frames[read_id].read_data[STATUS_HOLD_OFF];
+      check(kept != seen, $sformatf("cycle %0d: HOLD_OFF %s a hold-off %0d cycles after its clearing write opened, and %s one at the same offset from a read",
+                                    write_open, kept ? "kept" : "did not keep", offset, seen ? "showed" : "did not show"));
+      kept_pattern = {kept_pattern, kept ? "1" : "0"};
+      seen_pattern = {seen_pattern, seen ? "1" : "0"};
+    end
+    note($sformatf("HOLD_OFF at offsets -3 to 8: kept by the write %s, shown by the read %s", kept_pattern, seen_pattern));
+    check(kept_pattern != "000000000000" && kept_pattern != "111111111111",
+          "bench: the hold-off offsets did not reach both sides of the clearing write's access");
+
+    // kept by rst_ring_n, cleared by rst_smp_n
+    chan.holdoff(board.cycle + 2, 1);
+    chan.wait_cycles(8);
+    pulse_reset(0, 0, 1);
+    chan.wait_cycles(20);
+    expect_register(REG_STATUS, 32'h10, 32'h10, "HOLD_OFF after rst_ring_n");
+    pulse_reset(1, 0, 0);
+    recover_smp();
+    expect_register(REG_STATUS, 32'h10, 32'h0, "HOLD_OFF after rst_smp_n");
   endtask
 
   // strobes at every cycle offset around a stop, during hold-off and during realignment
@@ -1003,6 +1098,7 @@ module swa_tb;
     int unsigned ids[$];
     start_up();
     read_registers(1);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     for (int a = REG_BEAM_STATE + 1; a < REG_FILL; a++)
       expect_register(a, 32'hFFFF_FFFF, 32'h0, "reserved address");
     expect_register(REG_SEGMENT_INDEX + 8, 32'hFFFF_FFFF, 32'h0, "reserved address");
@@ -1387,10 +1483,13 @@ module swa_tb;
     framer.feed(0, FEED_COUNT, 30);
     chan.wait_until(at + 250);
     framer.feed(0, FEED_TARGET, 40);
+    expect_register(REG_OVERFLOW, 32'hFF, 32'h00, "OVERFLOW before any overflow");
+    expect_register(REG_STATUS, 32'h8, 32'h8, "BEAM_FLAGS set by an underflow");
     chan.wait_cycles(1500);
     ring.write(REG_UNDERFLOW_COUNT, 32'h0);
     ring.write(REG_UNDERFLOW, 32'hFF);
     read_registers(1);
+    expect_register(REG_STATUS, 32'h8, 32'h0, "BEAM_FLAGS once UNDERFLOW is cleared");
 
     // marks
     ring.write(REG_MARKS, {7'd0, 9'd100, 7'd0, 9'd30});
@@ -1431,6 +1530,8 @@ module swa_tb;
     check(framer.stalled_cycles - value > 150, "ingress did not stall on a full buffer");
     expect_register(REG_FILL + 6, 32'hFFFF, BUFFER_SYMBOLS, "FILL of the full beam");
     expect_register(REG_OVERFLOW, 32'hFF, 32'h40, "OVERFLOW");
+    expect_register(REG_UNDERFLOW, 32'hFF, 32'h00, "UNDERFLOW before the overflow");
+    expect_register(REG_STATUS, 32'h8, 32'h8, "BEAM_FLAGS set by an overflow");
     expect_register(REG_NEAR_FULL, 32'h40, 32'h40, "NEAR_FULL of the full beam");
     strobe(epoch_now + 1, 2);
     chan.wait_cycles(200);
@@ -1443,6 +1544,9 @@ module swa_tb;
     strobe(epoch_now + 1, 5);
     chan.wait_cycles(1500);
     read_registers(1);
+    expect_register(REG_STATUS, 32'h8, 32'h8, "BEAM_FLAGS before OVERFLOW is cleared");
+    ring.write(REG_OVERFLOW, 32'hFF);
+    expect_register(REG_STATUS, 32'h8, 32'h0, "BEAM_FLAGS once OVERFLOW is cleared");
   endtask
 
   // passes that move by none or by two symbols next to the preroll, underflow at a start and in mid-run, and every
@@ -1538,13 +1642,20 @@ module swa_tb;
     expect_register(REG_STATUS, 32'h7, 32'h2, "SLOT_REALIGN after clearing the other bits");
     ring.write(REG_STATUS, 32'h2);
     expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS after clearing SLOT_REALIGN");
+    ring.write(REG_STATUS, 32'h8);
+    expect_register(REG_STATUS, 32'h8, 32'h8, "BEAM_FLAGS after a write of 1 to it");
     for (address = REG_OVERFLOW; address <= REG_DISCARD; address++) begin
       expect_register(address, 32'hFF, 32'hFF, "sticky bits before they are cleared");
       for (int k = 0; k < 8; k++) begin
         ring.write(address, 32'h1 << k);
         expect_register(address, 32'hFF, 32'hFF << (k + 1), $sformatf("sticky bits after clearing bit %0d", k));
+        if (address <= REG_UNDERFLOW)
+          expect_register(REG_STATUS, 32'h8, address == REG_UNDERFLOW && k == 7 ? 32'h0 : 32'h8,
+                          $sformatf("BEAM_FLAGS after clearing bit %0d of register %h", k, address));
       end
     end
+    ring.write(REG_STATUS, 32'h8);
+    expect_register(REG_STATUS, 32'h8, 32'h0, "BEAM_FLAGS after a write of 1 to it");
 
     // a beam enabled during a hold-off stays in restart until its pass through the apply stage, so words for it
     // are discarded until then

@@ -146,6 +146,7 @@ package swa_tb_board_pkg;
     longint sticky_may[56];
     longint sticky_must[56];
     longint sticky_last[56];
+    longint holdoff_sure;
     int unsigned underflow_issued[8];
     int unsigned underflow_shown[8];
     bit underflow_count_known[8];
@@ -278,9 +279,11 @@ package swa_tb_board_pkg;
         sticky_must[i] = NEVER;
         sticky_last[i] = -1;
       end
+      holdoff_sure = -1000;
     endfunction
 
-    // sticky flags, STATUS bits 0 to 2 and then one register of eight beam bits each
+    // sticky flags, STATUS bits 0 to 4 and then one register of eight beam bits each. STATUS.BEAM_FLAGS has no
+    // entry of its own, because it reads the OVERFLOW and UNDERFLOW entries.
     function int unsigned sticky_index(int unsigned address, int unsigned bit_index);
       return (address - REG_STATUS) * 8 + bit_index;
     endfunction
@@ -304,6 +307,9 @@ package swa_tb_board_pkg;
         i = sticky_index(address, k);
         sticky_must[i] = NEVER;
         sticky_may[i] = (sticky_last[i] >= open_cycle - 4) ? open_cycle : NEVER;
+        // a hold-off after the write's latest access cycle sets the bit again
+        if (address == REG_STATUS && k == STATUS_HOLD_OFF && holdoff_sure >= open_cycle + longint'(ACCESS_LATEST))
+          sticky_must[i] = holdoff_sure + 2;
       end
     endfunction
 
@@ -536,12 +542,18 @@ package swa_tb_board_pkg;
           e.known = 0;
       end else if (address >= REG_STATUS && address <= REG_DISCARD) begin
         for (int k = 0; k < 8; k++) begin
-          if (address == REG_STATUS && k > 2)
+          if (address == REG_STATUS && (k == STATUS_BEAM_FLAGS || k > STATUS_HOLD_OFF))
             continue;
           i = sticky_index(address, k);
           e.must[k] = sticky_must[i] <= t;
           e.may[k] = sticky_may[i] <= t;
         end
+        if (address == REG_STATUS)
+          for (int k = 0; k < 16; k++) begin
+            i = sticky_index(k < 8 ? REG_OVERFLOW : REG_UNDERFLOW, k % 8);
+            e.must[STATUS_BEAM_FLAGS] |= sticky_must[i] <= t;
+            e.may[STATUS_BEAM_FLAGS] |= sticky_may[i] <= t;
+          end
       end else if (address == REG_BEAM_STATE) begin
         for (int b = 0; b < 8; b++) begin
           bit run;
@@ -632,6 +644,13 @@ package swa_tb_board_pkg;
                  cycle, holdoff, slot_request, strobe, out_valid, out_beam, out_sample, slot_present ? "slot" : "none",
                  slot_now.beam, slot_now.valid, slot_now.sample, realign_left);
       check_output(out_valid, out_beam, out_sample, grace);
+
+      // STATUS.HOLD_OFF, which the logic can miss in the first cycles after its reset
+      if (holdoff) begin
+        sticky_event(REG_STATUS, STATUS_HOLD_OFF, cycle + 2, cycle >= reset_release + 3 ? cycle + 2 : NEVER);
+        if (cycle >= reset_release + 3)
+          holdoff_sure = cycle;
+      end
 
       if (slot_request) begin
         if (!phase_known) begin

@@ -20,12 +20,14 @@ package swa_tb_pkg;
   localparam int unsigned REG_UNDERFLOW_COUNT = 'h118;
   localparam int unsigned REG_SEGMENT_INDEX = 'h120;
 
-  localparam logic [31:0] ID_VALUE = 32'h5357_4101;
+  localparam logic [31:0] ID_VALUE = 32'h5357_4103;
   localparam logic [31:0] MARKS_RESET = 32'h01F0_0010;
 
   localparam int unsigned STATUS_SATURATION = 0;
   localparam int unsigned STATUS_SLOT_REALIGN = 1;
   localparam int unsigned STATUS_REFILL_LATE = 2;
+  localparam int unsigned STATUS_BEAM_FLAGS = 3;
+  localparam int unsigned STATUS_HOLD_OFF = 4;
 
   // block figures
   localparam int unsigned NODE_ID = 1;
@@ -33,6 +35,9 @@ package swa_tb_pkg;
   localparam int unsigned BUFFER_SYMBOLS = 510;
   localparam int unsigned STROBE_SPACING = 48;
   localparam int unsigned FIFO_WORDS = 8;
+
+  // cycles of clk_smp from a request's opening to its register access, at most (3 to cross and 6 to access)
+  localparam int unsigned ACCESS_LATEST = 9;
 
   // edges through which a port still works after its reset falls at the pin
   localparam int unsigned RESET_PORT_CYCLES = 2;
