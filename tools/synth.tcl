@@ -74,9 +74,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # a late derate 5% above the constraints', as room for what layout loses
 set_timing_derate -late -cell_delay 1.10
 
-# Four builds from other seeds, the best by the estimate kept: version 1.5's change drew a build
-# 3,000 um2 larger than version 1.4's for the same unchanged units, against the cell area goal.
-synthesize -tries 4 -stages $out_dir/stages
+synthesize -stages $out_dir/stages
 
 report_results
 report_results > $out_dir/results.txt
