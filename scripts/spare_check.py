@@ -5,11 +5,13 @@ Measured: the mix of every island, the spare area and the count of each type, th
 is held by its island's tie cell, and the distance from every cell with a logic function to the
 nearest island that holds every type, counted to that island's farthest spare (Manhattan, centre to
 centre). Cells in rows narrower than spare_region_min_width_um are held to spare_column_distance_um.
+The registers of each reach group (spare_reach_groups) are held to spare_reach_um, counted alike.
 Spares that an ECO used (--used, a table with an instance column) must be off their ties and are
 counted apart, and the coverage that the islands still holding every free type give is reported.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -51,6 +53,16 @@ def read_sizes(paths):
             elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def island_distance(points, islands):
+    """Distance from each point to the nearest island, counted to that island's farthest spare."""
+    nearest = np.full(len(points), np.inf)
+    for spares in islands:
+        farthest = np.max(np.abs(points[:, None, 0] - spares[None, :, 0]) +
+                          np.abs(points[:, None, 1] - spares[None, :, 1]), axis=1)
+        nearest = np.minimum(nearest, farthest)
+    return nearest
 
 
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)\s+\d+")
@@ -131,6 +143,13 @@ def main():
         column_limit = float(settings["spare_column_distance_um"])
         min_width = float(settings["spare_region_min_width_um"])
         area_low, area_high = (float(value) for value in settings["spare_area_um2"].split())
+        reach_limit = float(settings["spare_reach_um"])
+        reach_groups = {group: settings.get(f"spare_reach_{group}", "").split()
+                        for group in settings["spare_reach_groups"].split()}
+        words = settings["spare_reach_depth"].split()
+        depth = {words[k]: int(words[k + 1]) for k in range(0, len(words), 2)}
+        if set(depth) - set(reach_groups):
+            raise Unparsed(f"spare_reach_depth names no reach group {sorted(set(depth) - set(reach_groups))[0]}")
         sizes = read_sizes(args.lef)
         rows, components, nets = read_def(args.def_file)
         used = set()
@@ -231,11 +250,7 @@ def main():
     else:
         spare_points = [np.array([centre for _, _, centre in islands[island]]) for island in full]
         cell_points = np.array([centre for _, centre, _ in logic])
-        nearest = np.full(len(logic), np.inf)
-        for points in spare_points:
-            reach = np.max(np.abs(cell_points[:, None, 0] - points[None, :, 0]) +
-                           np.abs(cell_points[:, None, 1] - points[None, :, 1]), axis=1)
-            nearest = np.minimum(nearest, reach)
+        nearest = island_distance(cell_points, spare_points)
         farthest = {"regions": (0.0, "-"), "columns": (0.0, "-")}
         beyond = {"regions": [], "columns": []}
         for (name, centre, y), distance in zip(logic, nearest):
@@ -258,16 +273,55 @@ def main():
         remaining = {"regions": (float("inf"), "-"), "columns": (float("inf"), "-")}
         if whole:
             points_left = [np.array([centre for _, _, centre in islands[island]]) for island in whole]
-            left = np.full(len(logic), np.inf)
-            for points in points_left:
-                reach = np.max(np.abs(cell_points[:, None, 0] - points[None, :, 0]) +
-                               np.abs(cell_points[:, None, 1] - points[None, :, 1]), axis=1)
-                left = np.minimum(left, reach)
+            left = island_distance(cell_points, points_left)
             remaining = {"regions": (0.0, "-"), "columns": (0.0, "-")}
             for (name, centre, y), distance in zip(logic, left):
                 kind = "columns" if in_column(name, centre, y) else "regions"
                 if distance > remaining[kind][0]:
                     remaining[kind] = (float(distance), name)
+
+    # reach of each group's registers, counted as the coverage
+    reach_lines, remaining_reach_lines = [], []
+    if not reach_groups:
+        faults.append("no reach group is set")
+    for group, patterns in reach_groups.items():
+        members = []
+        for name, centre, _ in logic:
+            plain = name.replace("\\", "")
+            # a bracket matches itself, as in the bit names, and opens no character class
+            if "df" in components[name][0] and any(fnmatch.fnmatchcase(plain, pattern.replace("[", "[[]"))
+                                                   for pattern in patterns):
+                members.append((plain, centre))
+        if not members:
+            faults.append(f"reach group {group} matches no register")
+            continue
+        points = np.array([centre for _, centre in members])
+        distances = island_distance(points, spare_points) if full else np.full(len(members), np.inf)
+        worst = int(np.argmax(distances))
+        reach_lines.append(f"reach {group}: {len(members)} registers, farthest {distances[worst]:.1f} um "
+                           f"({members[worst][0]}), planned {reach_limit:g}")
+        beyond = int(np.sum(distances > reach_limit))
+        if beyond:
+            faults.append(f"{beyond} registers of {group} lie beyond {reach_limit:g} um of an island, "
+                          f"the farthest {members[worst][0]} at {distances[worst]:.1f} um")
+        if depth.get(group, 1) > 1:
+            counts = sum((island_distance(points, [spares]) <= reach_limit).astype(int) for spares in spare_points)
+            reach_lines.append(f"reach {group}: each register within {reach_limit:g} um of at least "
+                               f"{int(counts.min())} islands, planned {depth[group]}")
+            if counts.min() < depth[group]:
+                faults.append(f"{int(np.sum(counts < depth[group]))} registers of {group} lie within {reach_limit:g} um "
+                              f"of fewer than {depth[group]} islands")
+        if remaining is not None:
+            left = island_distance(points, points_left) if whole else np.full(len(members), np.inf)
+            remaining_reach_lines.append(f"remaining reach {group}: {left.max():.1f} um "
+                                         f"({members[int(np.argmax(left))][0]})")
+
+    # every register, for the share that a new load on its net reaches within the reach
+    registers = np.array([centre for name, centre, _ in logic if "df" in components[name][0]])
+    if full and len(registers):
+        within = island_distance(registers, spare_points) <= reach_limit
+        reach_lines.append(f"registers within {reach_limit:g} um of an island: {int(within.sum())} of {len(registers)} "
+                           f"({100.0 * within.mean():.1f}%)")
 
     lines = [f"spare cells of {args.def_file}",
              f"islands {len(islands)}, of them with every type {len(full)}",
@@ -280,6 +334,7 @@ def main():
                  f"planned {limit:g}")
     lines.append(f"farthest in the columns beside the memories: {farthest['columns'][0]:.1f} um "
                  f"({farthest['columns'][1]}), planned {column_limit:g}")
+    lines += reach_lines
     if used:
         kinds = Counter(components[name][0] for name in used if name in components)
         lines.append(f"used by the ECO: {len(used)} spares in {len({spare_name.match(name).group(1) for name in used if spare_name.match(name)})} islands, "
@@ -290,6 +345,7 @@ def main():
             lines.append(f"islands with every type still free: {whole_count}")
             lines.append(f"remaining coverage in the regions: {remaining['regions'][0]:.1f} um ({remaining['regions'][1]}), "
                          f"in the columns: {remaining['columns'][0]:.1f} um ({remaining['columns'][1]})")
+            lines += remaining_reach_lines
     text = "\n".join(lines)
     print(text)
     if args.report:
