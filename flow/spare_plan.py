@@ -7,9 +7,14 @@ the most sampled points not yet within spare_plan_radius_um (Manhattan) of an is
 every point is covered; islands that others make redundant are then dropped. Each island takes
 spare_island_rows rows, its cells shared among them by width, and the result lists every spare cell
 with its place, for the spare stage to create.
+
+Ahead of that cover, the registers of the reach groups (spare_reach_groups) on the placed design each
+get an island whose farthest spare lies within spare_reach_um, chosen greedily by the registers they
+reach; the cover then counts these islands and keeps them.
 """
 
 import argparse
+import fnmatch
 import heapq
 import re
 import sys
@@ -63,11 +68,12 @@ ROW = re.compile(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)
 
 
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s+FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACED = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_rows(path):
-    """Rows, and the fixed cells with their places."""
-    units, rows, fixed = None, [], []
+    """Rows, the fixed cells with their places, and the placed registers."""
+    units, rows, fixed, registers = None, [], [], []
     section = None
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -88,9 +94,15 @@ def read_rows(path):
             if not match:
                 raise Unparsed(f"{path}: fixed component not read: {line.strip()}")
             fixed.append((match.group(2), int(match.group(3)) / units, int(match.group(4)) / units))
+        elif section and "+ PLACED" in line and "df" in line.split()[2]:
+            match = PLACED.match(line.strip())
+            if not match:
+                raise Unparsed(f"{path}: placed register not read: {line.strip()}")
+            registers.append((match.group(1).replace("\\", ""), match.group(2),
+                              int(match.group(3)) / units, int(match.group(4)) / units))
     if not rows:
         raise Unparsed(f"{path}: no rows")
-    return rows, fixed
+    return rows, fixed, registers
 
 
 def main():
@@ -112,8 +124,17 @@ def main():
         step = number(settings, "spare_plan_step_um")
         island_rows = int(number(settings, "spare_island_rows"))
         limit = number(settings, "spare_distance_um")
+        reach_limit = number(settings, "spare_reach_um")
+        groups = {name: settings[f"spare_reach_{name}"].split() for name in settings["spare_reach_groups"].split()}
+        words = settings["spare_reach_depth"].split()
+        depth = {words[k]: int(words[k + 1]) for k in range(0, len(words), 2)}
+        if set(depth) - set(groups):
+            raise Unparsed(f"spare_reach_depth names no reach group {sorted(set(depth) - set(groups))[0]}")
+        column_limit = number(settings, "spare_column_distance_um")
+        reach_margin = number(settings, "spare_reach_margin_um")
+        link = number(settings, "spare_link_um")
         widths = read_widths(args.lef)
-        rows, fixed_cells = read_rows(args.def_file)
+        rows, fixed_cells, registers = read_rows(args.def_file)
     except (OSError, KeyError, ValueError, Unparsed) as error:
         sys.exit(f"spare plan: {error}")
     for master, _ in mix + [(tie, 1)]:
@@ -209,8 +230,133 @@ def main():
                 start = y
     boxes.sort(key=lambda box: -(box[2] - box[0]) * (box[3] - box[1]))
 
+    # Each island's cells go on free sites from its centre outwards, past the fixed tap cells, and the
+    # tie cell keeps a free site on each side for the npc.2 rule. The spare stage fixes them there.
+    def layout(index):
+        cx, _, base = candidates[index]
+        placed = []
+        for j, (lane_width, lane_cells) in enumerate(lanes):
+            y = levels[level_index[base] + j]
+            row = segment_at(y, cx - island_width / 2, cx + island_width / 2)
+            site = row[4]
+            x = row[1] + round((cx - lane_width / 2 - row[1]) / site) * site
+            for width, master, name in lane_cells:
+                pad = site if master == tie else 0.0
+                x += pad
+                moved = True
+                while moved:
+                    moved = False
+                    for low, high in fixed.get(y, []):
+                        if x < high - 1e-6 and low < x + width + pad - 1e-6:
+                            x = row[1] + np.ceil((high + pad - row[1]) / site - 1e-6) * site
+                            moved = True
+                placed.append((name, master, x, y, row[3], width))
+                x += width + pad
+        return placed
+
+    # registers of the reach groups, each to an island whose farthest spare is within the reach
+    reach_points, need, group_members = [], [], []
+    for group, patterns in groups.items():
+        members = [(x + widths.get(master, 0.0) / 2, y + height / 2) for name, master, x, y in registers
+                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not members:
+            sys.exit(f"spare plan: reach group {group} matches no placed register")
+        reach_points += members
+        group_members.append(members)
+        need += [depth.get(group, 1)] * len(members)
+    reach_points, need = np.array(reach_points), np.array(need)
+    extent = island_width / 2 + island_rows * height / 2 + 2.0
+
+    # a spare whose site holds a register or clock cell moves to the nearest clear one, so the plan
+    # keeps some of the reach in hand
+    reach_limit -= reach_margin
+    reach_count = np.zeros(len(reach_points), dtype=int)
+    reach_chosen = []
+    while (reach_count < need).any():
+        left = np.nonzero(reach_count < need)[0]
+        near = set()
+        for point in left:
+            near.update(np.nonzero(np.abs(centres[:, 0] - reach_points[point, 0]) +
+                                   np.abs(centres[:, 1] - reach_points[point, 1]) <= reach_limit - extent)[0].tolist())
+        near -= set(reach_chosen)
+        if not near:
+            sys.exit(f"spare plan: {len(left)} registers of the reach groups lie beyond {reach_limit:g} um of every place")
+        gains = {index: ((reach_count < need) & (np.abs(reach_points[:, 0] - centres[index][0]) +
+                                                np.abs(reach_points[:, 1] - centres[index][1])
+                                                <= reach_limit - extent)) for index in near}
+        best_index = max(sorted(gains), key=lambda index: int(gains[index].sum()))
+        reach_chosen.append(best_index)
+        reach_count += gains[best_index]
+
+    # An island that its fixed neighbours spread past the estimate leaves a register out, and the
+    # nearest place takes another; islands whose registers others reach as well are then dropped.
+    def farthest_spares(index):
+        spares = np.array([(x + width / 2, y + height / 2) for _, _, x, y, _, width in layout(index)])
+        farthest = np.zeros(len(reach_points))
+        for sx, sy in spares:
+            farthest = np.maximum(farthest, np.abs(reach_points[:, 0] - sx) + np.abs(reach_points[:, 1] - sy))
+        return farthest
+
+    reached = {index: farthest_spares(index) <= reach_limit for index in reach_chosen}
+    while True:
+        count = sum(reached.values())
+        if (count >= need).all():
+            break
+        worst = int(np.nonzero(count < need)[0][0])
+        order = np.argsort(np.abs(centres[:, 0] - reach_points[worst, 0]) + np.abs(centres[:, 1] - reach_points[worst, 1]))
+        index = next((int(index) for index in order[:60] if int(index) not in reached
+                      and farthest_spares(int(index))[worst] <= reach_limit), None)
+        if index is None:
+            sys.exit(f"spare plan: no further island reaches register {worst} of the reach groups within {reach_limit:g} um")
+        reach_chosen.append(index)
+        reached[index] = farthest_spares(index) <= reach_limit
+    count = sum(reached.values())
+    for index in sorted(reach_chosen, key=lambda index: int(reached[index].sum())):
+        if (count[reached[index]] > need[reached[index]]).all():
+            count = count - reached[index]
+            reach_chosen.remove(index)
+
+    # A change that combines registers of one group passes its result from island to island on
+    # drive-1 outputs. Between two islands of a group up to 2.5 links apart, the chain of islands
+    # with at most spare_link_um between centres may be at most one link longer than the straight
+    # way, and islands go in along the straight way where it is longer.
+    groups_of = np.repeat(np.arange(len(groups)), [len(members) for members in group_members])
+    serving = [[index for index in reach_chosen if (farthest_spares(index)[groups_of == group] <= reach_limit).any()]
+               for group in range(len(groups))]
+
+    def gap(first, second):
+        return abs(centres[first][0] - centres[second][0]) + abs(centres[first][1] - centres[second][1])
+
+    for _ in range(200):
+        nodes = list(reach_chosen)
+        chain = np.array([[0.0 if first == second else (gap(first, second) if gap(first, second) <= link else np.inf)
+                           for second in nodes] for first in nodes])
+        for k in range(len(nodes)):
+            chain = np.minimum(chain, chain[:, k:k + 1] + chain[k:k + 1, :])
+        position = {index: k for k, index in enumerate(nodes)}
+        longer = [(gap(first, second), first, second) for members in serving for first in members for second in members
+                  if first < second and gap(first, second) <= 2.5 * link
+                  and chain[position[first], position[second]] > gap(first, second) + link]
+        if not longer:
+            break
+        straight, first, second = min(longer)
+        steps = int(np.ceil(straight / link))
+        added_here = 0
+        for step in range(1, steps):
+            index = nearest_candidate(centres[first][0] + (centres[second][0] - centres[first][0]) * step / steps,
+                                      centres[first][1] + (centres[second][1] - centres[first][1]) * step / steps)
+            if index not in reach_chosen:
+                reach_chosen.append(index)
+                added_here += 1
+        if not added_here:
+            sys.exit(f"spare plan: no place shortens the chain between two islands {straight:.0f} um apart")
+    else:
+        sys.exit("spare plan: the chains of the reach groups' islands did not settle in 200 steps")
+
     covered = np.zeros(len(points), dtype=bool)
-    chosen = []
+    chosen = list(reach_chosen)
+    for index in reach_chosen:
+        covered[covers_of(index)] = True
     design_radius = radius - 4.0
     for x_low, y_low, x_high, y_high in boxes:
         inside = ((points[:, 0] >= x_low) & (points[:, 0] <= x_high) &
@@ -269,42 +415,20 @@ def main():
     for index in chosen:
         counts[covers[index]] += 1
     for index in sorted(chosen, key=lambda index: len(covers[index])):
-        if (counts[covers[index]] > 1).all():
+        if index not in reach_chosen and (counts[covers[index]] > 1).all():
             counts[covers[index]] -= 1
             chosen.remove(index)
 
-    # Each island's cells go on free sites from its centre outwards, past the fixed tap cells, and the
-    # tie cell keeps a free site on each side for the npc.2 rule. The spare stage fixes them there.
-    def layout(index):
-        cx, _, base = candidates[index]
-        placed = []
-        for j, (lane_width, lane_cells) in enumerate(lanes):
-            y = levels[level_index[base] + j]
-            row = segment_at(y, cx - island_width / 2, cx + island_width / 2)
-            site = row[4]
-            x = row[1] + round((cx - lane_width / 2 - row[1]) / site) * site
-            for width, master, name in lane_cells:
-                pad = site if master == tie else 0.0
-                x += pad
-                moved = True
-                while moved:
-                    moved = False
-                    for low, high in fixed.get(y, []):
-                        if x < high - 1e-6 and low < x + width + pad - 1e-6:
-                            x = row[1] + np.ceil((high + pad - row[1]) / site - 1e-6) * site
-                            moved = True
-                placed.append((name, master, x, y, row[3], width))
-                x += width + pad
-        return placed
-
     # Every row's centre, sampled finely, is then held to the distance itself, counted to the island's
     # farthest spare; islands are added where it is not met.
-    fine = []
-    for y in levels:
-        for row in segments[y]:
-            fine += [(x, y + height / 2) for x in np.arange(row[1] + 0.5, row[2], 2.0)]
-    fine = np.array(fine)
-    reach = limit - island_width / 2 - island_rows * height / 2 - 2.0
+    # the columns beside the memories, too narrow for an island, are held to their own distance
+    fine, limits = [], []
+    for y, x_low, x_high, _, _ in rows:
+        points_here = [(x, y + height / 2) for x in np.arange(x_low + 0.5, x_high, 2.0)]
+        fine += points_here
+        limits += [limit if x_high - x_low >= min_width else column_limit] * len(points_here)
+    fine, limits = np.array(fine), np.array(limits)
+    allowed = limits - island_width / 2 - island_rows * height / 2 - 2.0
     layouts = {}
 
     def distances():
@@ -319,25 +443,42 @@ def main():
             near = np.minimum(near, farthest)
         return near
 
+    # the reach groups' registers, to each island's farthest spare
+    def reach_distances():
+        nearest = np.full(len(reach_points), np.inf)
+        for index in chosen:
+            if index not in layouts:
+                layouts[index] = layout(index)
+            spares = np.array([(x + width / 2, y + height / 2) for _, _, x, y, _, width in layouts[index]])
+            farthest = np.zeros(len(reach_points))
+            for sx, sy in spares:
+                farthest = np.maximum(farthest, np.abs(reach_points[:, 0] - sx) + np.abs(reach_points[:, 1] - sy))
+            nearest = np.minimum(nearest, farthest)
+        return nearest
+
     added = 0
     near = distances()
-    while (near > limit).any():
-        left = near > limit
+    while (near > limits).any():
+        left = near > limits
         worst = np.nonzero(left)[0]
         best_index, best_gain = None, 0
         for point in worst[::max(1, len(worst) // 100)]:
             close = np.nonzero(np.abs(centres[:, 0] - fine[point, 0]) + np.abs(centres[:, 1] - fine[point, 1])
-                               <= reach)[0]
+                               <= allowed[point])[0]
             for index in close[::max(1, len(close) // 50)]:
                 gain = int((left & (np.abs(fine[:, 0] - centres[index][0]) +
-                                    np.abs(fine[:, 1] - centres[index][1]) <= reach)).sum())
+                                    np.abs(fine[:, 1] - centres[index][1]) <= allowed)).sum())
                 if gain > best_gain:
                     best_index, best_gain = int(index), gain
         if best_index is None:
-            sys.exit(f"spare plan: {int(left.sum())} row points lie beyond {limit} um of every place")
+            sys.exit(f"spare plan: {int(left.sum())} row points lie beyond their distance of every place")
         chosen.append(best_index)
         added += 1
         near = distances()
+    reach_near = reach_distances()
+    if (reach_near > reach_limit).any():
+        sys.exit(f"spare plan: {int((reach_near > reach_limit).sum())} registers of the reach groups lie beyond "
+                 f"{reach_limit:g} um of an island's farthest spare, the farthest at {reach_near.max():.1f} um")
     chosen.sort(key=lambda index: (candidates[index][1], candidates[index][0]))
 
     area = 0.0
@@ -348,8 +489,11 @@ def main():
             for name, master, x, y, orient, width in layouts[index]:
                 out.write(f"{number_}\t{prefix}{number_:02d}_{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\n")
                 area += width * height
+    print(f"spare plan: {len(reach_chosen)} islands for the {len(reach_points)} registers of the reach groups, "
+          f"the farthest {reach_near.max():.1f} um from an island's farthest spare")
     print(f"spare plan: {len(chosen)} islands of {len(cells)} cells, {area:.1f} um2, {added} of them added "
-          f"for row points beyond {limit:g} um; the farthest row point {near.max():.1f} um from an island's "
+          f"for row points beyond their distance; the farthest row point {near[limits == limit].max():.1f} um "
+          f"in the regions and {near[limits != limit].max():.1f} um in the columns from an island's "
           f"farthest spare; island {island_width:.2f} x {island_rows * height:.2f} um")
 
 
