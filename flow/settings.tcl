@@ -46,11 +46,12 @@ set supply_pin_layer met5
 set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustments {met1 0.1 met2 0.2 met3 0.1 met4 0.1}
-# The route stage, whose global routes make the guides for detailed routing, keeps the same reserve
-# on met2 as on the other layers. With the clock gates, single gcell edges at the middle channel's
-# mouth and beside the schedule memory stayed one track over with 0.2, which leaves 12 of a gcell's
-# 15 met2 tracks; 0.1 leaves 13. The detailed router's check and the sign-off's DRC judge the result.
-set guide_route_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.1}
+# The route stage's global routes make the guides for detailed routing. With the clock gates, single
+# gcell edges at the middle channel's mouth and beside the schedule memory stayed one track over with
+# 0.2 on met2, which leaves 12 of a gcell's 15 met2 tracks, and in version 1.5 one edge at the middle
+# channel's west mouth stayed one track over with 0.1, beside five of the writer's gate copies.
+# 0.05 leaves 14. The detailed router's check and the sign-off's DRC judge the result.
+set guide_route_adjustments {met1 0.1 met2 0.05 met3 0.1 met4 0.1}
 
 # scan
 set scan_enable_port scan_en
@@ -101,9 +102,11 @@ set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
 set free_memory_clock_count 9
-# The lead was 0.24 ns in version 1.2, where the outputs' shift hold at ff read -0.001 ns in the
-# router's timer on the hand-off views; 0.21 ns gives that reading margin for 0.03 ns of output setup.
-set output_clock_lead_ns 0.21
+# The lead was 0.24 ns in version 1.2 and 0.21 ns up to version 1.4, where the outputs' shift hold
+# at ff read -0.027 ns against the mean arrival that the port budgets count from. Their setup at ss
+# follows the output registers' own arrival, and version 1.5's sample tree is a level deeper and
+# about 0.08 ns later, so each 0.01 ns less lead costs about 0.012 ns of it.
+set output_clock_lead_ns 0.18
 # The nine write clock pins spread about 0.4 ns among themselves, so their mean leads the registers'
 # to keep the latest inside the insertion limit. The writer's paths into them have nanoseconds of setup.
 # With the clock gates, sign-off read the east column's write clocks up to 0.44 ns after the west's,
@@ -145,28 +148,44 @@ set branch_mean_tolerance_ns 0.02
 # the cells the netlist uses most: scan flops, which a used spare can join a chain with, two-input
 # NAND and NOR, an AND-OR-invert and an OR-AND-invert, a 2:1 mux, XOR and XNOR, inverters and buffers.
 set spare_prefix spare_
-set spare_cells {sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__xnor2_1 1 sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_2 1 sky130_fd_sc_hd__buf_4 1}
+set spare_cells {sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_2 1 sky130_fd_sc_hd__buf_4 1}
 # each island's own tie cell, whose outputs hold every spare input
 set spare_tie_cell sky130_fd_sc_hd__conb_1
 # Inputs tied high, by cell and pin; the rest are tied low. Each input so holds the value that lets
 # the others through, so a gate used with an input to spare keeps that input as it stands.
 set spare_tie_high {nand2_1 {A B} a21oi_1 {A1 A2} o21ai_1 B1}
-# every cell with a logic function within this Manhattan distance of an island that holds every type
-set spare_distance_um 150
+# Every cell with a logic function lies within this Manhattan distance of an island that holds every
+# type. The datapath seldom changes function, so its islands moved to the reach groups below and
+# the lattice is coarser than version 1.4's 150 um.
+set spare_distance_um 295
 # Row segments at least this wide hold islands: the spine, the channels between the memories and the
 # rows above the schedule memory. The columns beside the memories, 7.8 and 9.6 um wide, take no
 # scan flop (9.66 um), so their cells are held to the longer distance below, from islands at the
 # channels' ends.
 set spare_region_min_width_um 20
-set spare_column_distance_um 600
+set spare_column_distance_um 650
 # The plan covers the rows of those regions with islands on lattices of this radius, then holds every
 # row point to the distance above, counted to the island's farthest spare, and adds islands where it
 # is not met.
-set spare_plan_radius_um 135
+set spare_plan_radius_um 280
 set spare_plan_step_um 10
 set spare_island_rows 3
 # spare area in um2, 0.8% to 1.5% of the cell area of version 1.3
-set spare_area_um2 {4300 8100}
+set spare_area_um2 {4322 8102}
+# Where changes of function land, every register has an island's farthest spare within this reach,
+# because a new load on a drive-1 register's net keeps the slew limit at ss only over so much wire.
+# The plan places these islands first, and the lattice above covers the rest.
+set spare_reach_um 55
+set spare_reach_margin_um 7
+# longest link between the centres of two islands of a reach group, within a drive-1 output's reach
+set spare_link_um 55
+set spare_reach_groups {register_unit ring_sample_side slew_flags output_controls}
+set spare_reach_register_unit {u_regs.*}
+set spare_reach_ring_sample_side {u_ring_node.stretch* u_ring_node.cross_reset* u_ring_node.request_seen* u_ring_node.request_valid* u_ring_node.request_write* u_ring_node.request_address* u_ring_node.busy* u_ring_node.ack_toggle* u_ring_node.response_q* u_ring_node.u_request_sync.*}
+set spare_reach_slew_flags {u_slew_ctrl.strobe_q* u_slew_ctrl.hit_q* u_slew_ctrl.refill_late*}
+set spare_reach_output_controls {u_output.holdoff_q* u_output.slot_q*}
+# islands within reach of each register of a group, where one island's single flop would not do
+set spare_reach_depth {output_controls 2}
 
 # timing repair
 set setup_margin 0.2
@@ -176,14 +195,16 @@ set hold_margin 0.15
 set shift_hold_margin 0.05
 set route_hold_margin 0.05
 # Power recovery on the route stage's global routes: a cell steps down a drive strength where its
-# worst path keeps this much slack beyond the setup margin, up to three steps. Its outputs stay
-# under 0.3 ns of slew, 60% of the constraints' limit, and drivers of nets that spread over 150 um
-# keep their sizes: the estimates read slews on long routes along the memories up to 0.17 ns lower
-# than the slew stage's extraction, and the slew ECO then had nets it could not split.
-set recover_guard_ns 0.1
+# worst path keeps the setup margin, up to three steps. Its outputs stay under 0.35 ns of slew, 70%
+# of the constraints' limit, and drivers of nets that spread over 250 um keep their sizes: the
+# estimates read slews on long routes along the memories up to 0.17 ns lower than the slew stage's
+# extraction. Version 1.5's synthesis came out 0.5 mW over version 1.4's for unchanged units, so
+# the guards of 0.1 ns, 0.3 ns and 150 um were eased, since the slew stage now splits nets of
+# several loads as well.
+set recover_guard_ns 0.0
 set recover_rounds 3
-set recover_slew_ns 0.3
-set recover_span_um 150
+set recover_slew_ns 0.35
+set recover_span_um 250
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
 # Slew and load kept in hand by the ECO's repair, in percent, where the design has inferred gates.

@@ -187,9 +187,9 @@ set mend [pins_over [expr {$slew_guard * $slew_limit}]]
 puts "slew ECO: [dict size $mend] nets with a pin over [format %.3f [expr {$slew_guard * $slew_limit}]] ns"
 
 # OpenROAD's timer on the same parasitics (slew_pins.tsv, from flow/slew_select.tcl), which read up
-# to 0.1 ns more than this one on a pin and agreed with the sign-off. Its nets of one load over the
-# guard are mended too. A net of several loads cannot be split here: over the limit it stops the
-# flow, under it it is listed.
+# to 0.1 ns more than this one on a pin and agreed with the sign-off. Its nets over the guard are
+# mended too. In version 1.5 one of them was the enable of six writer gate copies, one of them at
+# the east edge 950 um from the driver, 0.506 ns there by that timer and under the guard by this one.
 set pins_file $results/slew_pins.tsv
 if {![file readable $pins_file]} {
   utl::error FLW 87 "cannot read $pins_file"
@@ -215,12 +215,8 @@ while {[gets $stream line] >= 0} {
     continue
   }
   if {[llength [net_loads $net]] != 1} {
-    if {$slew > $slew_limit} {
-      utl::error FLW 90 "$inst_name/$pin_name reads $slew ns on a net of several loads"
-    }
-    puts [format "slew ECO: %s/%s %.4f ns by OpenROAD's timer, on a net of %d loads, left under the limit" \
+    puts [format "slew ECO: %s/%s %.4f ns by OpenROAD's timer, on a net of %d loads" \
       $inst_name $pin_name $slew [llength [net_loads $net]]]
-    continue
   }
   set name [$net getName]
   if {![dict exists $mend $name] || [lindex [dict get $mend $name] 1] < $slew} {
