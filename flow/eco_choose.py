@@ -4,6 +4,7 @@
 import argparse
 import collections
 import math
+import random
 import re
 import sys
 
@@ -128,6 +129,33 @@ def read_changes(path):
     return spares, moves, new_nets, avoided
 
 
+def read_renames(path, places, pins):
+    on_pin = {(instance, pin): net for net, connections in pins.items() for instance, pin in connections}
+    renamed = {}
+    header = None
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            if header != ["name", "layout", "reason"]:
+                raise Unread(f"{path}: header is {header}")
+            continue
+        if len(fields) != 3 or not fields[2].strip():
+            raise Unread(f"{path}:{number} cannot be read")
+        name, target, _ = fields
+        if target in pins or target in places:
+            renamed[name] = target
+        elif "/" in target and tuple(target.rsplit("/", 1)) in on_pin:
+            renamed[name] = on_pin[tuple(target.rsplit("/", 1))]
+        else:
+            raise Unread(f"{path}:{number}: {target} is no net, instance or pin of the layout")
+    if not renamed:
+        raise Unread(f"{path} renames nothing")
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -138,14 +166,27 @@ def main():
     parser.add_argument("--span-um", type=float, default=400.0)
     parser.add_argument("--island-share-um", type=float, default=40.0)
     parser.add_argument("--reach-um", default="1:150,2:250,4:450,clock:40,net:150",
-                        help="longest connection by the driver's drive strength, from a clock leaf, and onto another net")
+                        help="longest connection by the driver's cell or drive strength, from a clock leaf, and onto another net")
     parser.add_argument("--strict-reach", action="store_true", help="fail on a connection beyond its reach")
+    parser.add_argument("--starts", type=int, default=1,
+                        help="choices settled from this many orders of the list, the first as listed; the one with "
+                             "the fewest connections beyond reach, then the least cost, is kept")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the orders after the first and of the annealing")
+    parser.add_argument("--anneal", type=int, default=0, help="single moves tried after the choice settles")
+    parser.add_argument("--rename", help="names of the change list taken to this layout's: a net, an instance, "
+                        "or INSTANCE/PIN for the net on that pin")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         places, pins, usage = read_layout(args.layout, args.tile)
         spares, moves, new_nets, avoided = read_changes(args.changes)
+        if args.rename:
+            renamed = read_renames(args.rename, places, pins)
+            spares = {name: (cells, {pin: renamed.get(net, net) for pin, net in connections.items()})
+                      for name, (cells, connections) in spares.items()}
+            moves = [(renamed.get(instance, instance), pin, renamed.get(net, net)) for instance, pin, net in moves]
+            print(f"eco choose: {len(renamed)} names taken to the layout's by {args.rename}")
     except Unread as error:
         sys.exit(f"eco choose: {error}")
 
@@ -157,7 +198,15 @@ def main():
         row = min(len(usage[0]) - 1, max(0, int(y / args.tile)))
         return usage[column][row]
 
+    crowding_cache = {}
+
     def crowding(start, end):
+        key = (round(start[0], 1), round(start[1], 1), round(end[0], 1), round(end[1], 1))
+        if key not in crowding_cache:
+            crowding_cache[key] = route_crowding(start, end)
+        return crowding_cache[key]
+
+    def route_crowding(start, end):
         """mean usage along the better of the two L-shaped routes"""
         (x0, y0), (x1, y1) = start, end
         length = abs(x1 - x0) + abs(y1 - y0)
@@ -235,7 +284,11 @@ def main():
         _, pin_map = cell_of(name, instance)
         return {pin_map.get(pin, pin): net for pin, net in spares[name][1].items()}
 
+    # a cell named in the reach takes its own figure, else its drive strength's
     def drive(name, instance):
+        cell = places[instance][0].split("__")[-1]
+        if cell in reach:
+            return reach[cell]
         match = re.search(r"_(\d+)$", places[instance][0])
         return reach.get(match.group(1) if match else "1", reach["1"])
 
@@ -274,24 +327,92 @@ def main():
                 total += cost(point, nearest) + over(distance(point, nearest), allowed)
         return total
 
+    # every connection within its reach, or the change list needs a buffer there
+    def beyond_reach():
+        found = []
+        for name in spares:
+            point = centre(chosen[name])
+            for net in spares[name][1].values():
+                allowed = limit(net, name, chosen[name])
+                if net in new_nets:
+                    ends = fixed[net] + [centre(chosen[other]) for other in members[net] if other != name]
+                    longest = max(distance(point, end) for end in ends)
+                elif fixed[net]:
+                    longest = min(distance(point, end) for end in fixed[net])
+                else:
+                    continue
+                if longest > allowed:
+                    found.append(f"{name} on {net}, {longest:.0f} um (at most {allowed:.0f})")
+        return found
+
     # first the spares with fixed ends, then the rest, then rounds until no choice changes
-    order = sorted(spares, key=lambda name: not any(fixed[net] for net in spares[name][1].values()))
-    for round_number in range(20):
-        changed = 0
-        for name in order:
-            in_use = {instance for other, instance in chosen.items() if other != name}
-            candidates = [instance for cell, _ in spares[name][0] for instance in free[cell] if instance not in in_use]
-            if not candidates:
-                sys.exit(f"eco choose: no free {spares[name][0][0][0]} or alternative is left for {name}")
-            best = min(candidates, key=lambda instance: (spare_cost(name, instance), instance))
-            if chosen.get(name) != best:
-                chosen[name] = best
-                changed += 1
-        print(f"eco choose: round {round_number + 1}, {changed} choices changed")
-        if changed == 0:
-            break
-    else:
+    def settle(order, label):
+        chosen.clear()
+        for round_number in range(20):
+            changed = 0
+            for name in order:
+                in_use = {instance for other, instance in chosen.items() if other != name}
+                candidates = [instance for cell, _ in spares[name][0] for instance in free[cell] if instance not in in_use]
+                if not candidates:
+                    sys.exit(f"eco choose: no free {spares[name][0][0][0]} or alternative is left for {name}")
+                best = min(candidates, key=lambda instance: (spare_cost(name, instance), instance))
+                if chosen.get(name) != best:
+                    chosen[name] = best
+                    changed += 1
+            print(f"eco choose: {label}round {round_number + 1}, {changed} choices changed")
+            if changed == 0:
+                return
         sys.exit("eco choose: the choices did not settle in 20 rounds")
+
+    order = sorted(spares, key=lambda name: not any(fixed[net] for net in spares[name][1].values()))
+    shuffler = random.Random(args.seed)
+    best_start = None
+    for start in range(args.starts):
+        if start > 0:
+            shuffler.shuffle(order)
+        settle(list(order), f"start {start + 1}, " if args.starts > 1 else "")
+        score = (len(beyond_reach()), sum(spare_cost(name, chosen[name]) for name in spares))
+        if args.starts > 1:
+            print(f"eco choose: start {start + 1}: {score[0]} connections beyond reach, cost {score[1]:.1f}")
+        if best_start is None or score < best_start[0]:
+            best_start = (score, dict(chosen))
+    chosen.clear()
+    chosen.update(best_start[1])
+
+    # Settling moves one spare at a time, so a chain of gates that must all move toward a far end to
+    # keep each link in reach stays where the first choices put it. An annealing of single moves among
+    # each spare's nearest free cells lets a chain travel.
+    def objective():
+        return 500.0 * len(beyond_reach()) + sum(spare_cost(name, chosen[name]) for name in spares)
+
+    if args.anneal > 0:
+        names = list(spares)
+        nearby = {}
+        for name in names:
+            pool = [instance for cell, _ in spares[name][0] for instance in free[cell]]
+            here = centre(chosen[name])
+            nearby[name] = sorted(pool, key=lambda instance: (distance(here, centre(instance)), instance))[:40]
+        current = objective()
+        best = (current, dict(chosen))
+        temperature = 200.0
+        for step in range(args.anneal):
+            name = shuffler.choice(names)
+            candidate = shuffler.choice(nearby[name])
+            if candidate in chosen.values():
+                continue
+            previous = chosen[name]
+            chosen[name] = candidate
+            trial = objective()
+            if trial <= current or shuffler.random() < math.exp((current - trial) / temperature):
+                current = trial
+                if current < best[0]:
+                    best = (current, dict(chosen))
+            else:
+                chosen[name] = previous
+            temperature = max(1.0, temperature * 0.9995)
+        chosen.clear()
+        chosen.update(best[1])
+        print(f"eco choose: annealing of {args.anneal} moves: {len(beyond_reach())} connections beyond reach")
 
     with open(args.out, "w") as stream:
         stream.write("name\tinstance\tx_um\ty_um\tcost\tconnections\n")
@@ -302,21 +423,7 @@ def main():
             print(f"eco choose: {name:16} {chosen[name]:28} at {x:8.2f} {y:8.2f}, cost {spare_cost(name, chosen[name]):8.1f}")
     total = sum(spare_cost(name, chosen[name]) for name in spares)
 
-    # every connection within its reach, or the change list needs a buffer there
-    beyond = []
-    for name in spares:
-        point = centre(chosen[name])
-        for net in spares[name][1].values():
-            allowed = limit(net, name, chosen[name])
-            if net in new_nets:
-                ends = fixed[net] + [centre(chosen[other]) for other in members[net] if other != name]
-                longest = max(distance(point, end) for end in ends)
-            elif fixed[net]:
-                longest = min(distance(point, end) for end in fixed[net])
-            else:
-                continue
-            if longest > allowed:
-                beyond.append(f"{name} on {net}, {longest:.0f} um (at most {allowed:.0f})")
+    beyond = beyond_reach()
     for item in beyond:
         print(f"eco choose: beyond reach: {item}")
     print(f"eco choose: {len(spares)} spares chosen, total cost {total:.1f}, {len(beyond)} connections beyond reach")
