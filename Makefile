@@ -143,29 +143,13 @@ $(ANTENNA_DIR)/$(DESIGN_NAME).def: $(ANTENNA_DIR)/$(DESIGN_NAME).odb ;
 .PHONY: antenna
 antenna: $(ANTENNA_DIR)/$(DESIGN_NAME).def
 
-# The layout that the reports, hand-off views and sign-off take is that of version 1.4.1 by default:
-# version 1.4's final layout with the revision's change in metal (the ECO below). RELEASE=1.4 takes
-# version 1.4's own.
-REVISION ?= status_bits
-REVISION_DIR := $(BUILD_DIR)/$(REVISION)
-RELEASE ?= 1.4.1
-ifeq ($(RELEASE),1.4)
+# the layout that the reports, hand-off views and sign-off take
 LAYOUT_DIR := $(ANTENNA_DIR)
 FINAL_DIR := $(BUILD_DIR)/final
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 REPORT_DIR ?= $(BUILD_DIR)/reports
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-SPARES_USED :=
-else ifeq ($(RELEASE),1.4.1)
-LAYOUT_DIR := $(REVISION_DIR)/layout
-FINAL_DIR := $(REVISION_DIR)/final
-HANDOFF_DIR := $(REVISION_DIR)/handoff
-REPORT_DIR ?= $(REVISION_DIR)/reports
-SIGNOFF_CONFIG := signoff/$(REVISION).toml
-SPARES_USED := $(REVISION_DIR)/work/spare_choice.tsv
-else
-$(error RELEASE is 1.4 or 1.4.1, not $(RELEASE))
-endif
+SPARES_USED ?=
 LAYOUT_DB := $(LAYOUT_DIR)/$(DESIGN_NAME).odb
 SIGNOFF_DIR := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -247,6 +231,15 @@ spare-check-cases: $(FINAL_DIR)/$(DESIGN_NAME).def
 	else \
 	  echo "spare_island_removed: failed without its message, see $(BUILD_DIR)/cases/spare_island_removed.log"; exit 1; \
 	fi
+	@tests/cases/spare_reach_island_removed.py $< $(BUILD_DIR)/cases/spare_reach_island_removed.def
+	@if $(SPARE_CHECK) --def $(BUILD_DIR)/cases/spare_reach_island_removed.def $(SPARES_USED:%=--used %) \
+	  > $(BUILD_DIR)/cases/spare_reach_island_removed.log 2>&1; then \
+	  echo "spare_reach_island_removed: passed, but must fail"; exit 1; \
+	elif grep -q "^spare check: FAIL .* registers of register_unit lie beyond" $(BUILD_DIR)/cases/spare_reach_island_removed.log; then \
+	  echo "spare_reach_island_removed: failed as it must: $$(grep -m 1 '^spare check: FAIL .* registers of register_unit' $(BUILD_DIR)/cases/spare_reach_island_removed.log)"; \
+	else \
+	  echo "spare_reach_island_removed: failed without its message, see $(BUILD_DIR)/cases/spare_reach_island_removed.log"; exit 1; \
+	fi
 	@if $(SPARE_CHECK) --def $< --used tests/cases/spare_used_tied.tsv > $(BUILD_DIR)/cases/spare_used_tied.log 2>&1; then \
 	  echo "spare_used_tied: passed, but must fail"; exit 1; \
 	elif grep -q "^spare check: FAIL 1 spares listed as used are still on their ties" $(BUILD_DIR)/cases/spare_used_tied.log; then \
@@ -254,6 +247,35 @@ spare-check-cases: $(FINAL_DIR)/$(DESIGN_NAME).def
 	else \
 	  echo "spare_used_tied: failed without its message, see $(BUILD_DIR)/cases/spare_used_tied.log"; exit 1; \
 	fi
+
+# reach of the spares' drivers and of a new load on the registers' nets at ss, on the sign-off's
+# extraction of the final layout
+SPARE_REACH_REPORT ?= $(REPORT_DIR)/spare_reach.txt
+
+.PHONY: spare-reach
+spare-reach: $(FINAL_DIR)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(dir $(SPARE_REACH_REPORT))
+	python3 scripts/spare_reach.py --def $< --spef $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef --settings $(FLOW_SETTINGS) \
+	  --lib $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(addprefix --lib ,$(filter %_ss.lib,$(MACRO_LIBS))) \
+	  --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(MACRO_LEFS:%=--lef %) --report $(SPARE_REACH_REPORT)
+
+# A dry run of the choice on the final layout, with metal revision 1.4.1's change list and the reach
+# measured on that revision's first layout, every connection held to it. The list's names of version
+# 1.4's netlist are taken by role to this layout's. Twelve orders of the list and an annealing of
+# single moves let chains of gates travel. No layout is built.
+DRY_RUN_DIR := $(BUILD_DIR)/eco_dry_run
+DRY_RUN_CHANGES := eco/status_bits/changes.tsv
+DRY_RUN_NAMES := eco/status_bits/names_1.5.tsv
+DRY_RUN_REACH := 1:60,2:250,4:450,clock:40,net:55
+
+.PHONY: eco-dry-run
+eco-dry-run: $(FINAL_DIR)/$(DESIGN_NAME).def $(DRY_RUN_CHANGES) $(DRY_RUN_NAMES) flow/eco_choose.py
+	@mkdir -p $(DRY_RUN_DIR)
+	python3 flow/eco_choose.py --def $< --changes $(DRY_RUN_CHANGES) --rename $(DRY_RUN_NAMES) \
+	  --reach-um $(DRY_RUN_REACH) --strict-reach --starts 12 --anneal 4000 --out $(DRY_RUN_DIR)/spare_choice.tsv \
+	  > $(DRY_RUN_DIR)/choose.log 2>&1 || { grep -E 'beyond|eco choose: [^r]' $(DRY_RUN_DIR)/choose.log | tail -20; exit 1; }
+	@grep -E '^eco choose: .*(names taken|spares chosen)' $(DRY_RUN_DIR)/choose.log
+	@mkdir -p $(REPORT_DIR) && cp $(DRY_RUN_DIR)/choose.log $(REPORT_DIR)/eco_dry_run.txt
 
 # a change list that names a net of neither the layout nor the list must stop the choice of spares
 .PHONY: eco-choose-cases
@@ -638,29 +660,35 @@ handoff-check-cases:
 	    echo "$(case): failed without its message, see $$log"; exit 1; \
 	  fi;)
 
-# metal-only ECO with spare cells on version 1.4's final layout: the revision of version 1.4.1 by
-# default, and the rehearsal with ECO_NAME=eco_rehearsal ECO_CHANGES=eco/rehearsal/changes.tsv
+# metal-only ECO with spare cells on the final layout, by the change list in eco/$(ECO_NAME)/
 # The edit rewires spares by the change list. The router then works in a scratch session where every
 # other net is held as special wiring, since it moves neighbours and clock trunks whatever their wire
 # type, and only the touched nets' routing is spliced into the patched layout.
-ECO_NAME ?= $(REVISION)
+ECO_NAME ?=
 ECO_CHANGES ?= eco/$(ECO_NAME)/changes.tsv
 ECO_START ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
-ECO_DIR := $(BUILD_DIR)/$(ECO_NAME)
+ECO_DIR := $(BUILD_DIR)/eco_$(ECO_NAME)
 ECO_WORK := $(ECO_DIR)/work
 ECO_FINAL := $(ECO_DIR)/final
-ECO_CHOICE := $(if $(filter connections,$(shell head -1 $(ECO_CHANGES) | cut -f4)),$(ECO_WORK)/spare_choice.tsv)
+ECO_CHOICE = $(if $(wildcard $(ECO_CHANGES)),$(if $(filter connections,$(shell head -1 $(ECO_CHANGES) | cut -f4)),$(ECO_WORK)/spare_choice.tsv))
 ECO_BASE := $(wildcard $(dir $(ECO_CHANGES))base.sha256)
 ECO_CHOOSE_ARGS ?=
-ECO_EDIT_INPUTS := $(ECO_START) $(ECO_CHANGES) $(ECO_CHOICE) $(ECO_BASE:%=$(ECO_WORK)/base.ok) flow/eco_edit.tcl \
+ECO_EDIT_INPUTS = $(ECO_START) $(ECO_CHANGES) $(ECO_CHOICE) $(ECO_BASE:%=$(ECO_WORK)/base.ok) flow/eco_edit.tcl \
   $(FLOW_SETTINGS) $(CELL_LEF) $(MACRO_LEFS)
 ECO_ROUTE_INPUTS := $(ECO_WORK)/patched.def $(ECO_WORK)/touched_nets.tsv flow/eco_route.tcl $(FLOW_SETTINGS) \
   $(CELL_LEF) $(MACRO_LEFS)
 
-eco-rehearsal eco-rehearsal-timing eco-splice-cases: THREADS = 4
+ECO_TARGETS := eco-layout eco-timing eco-splice-cases
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error an ECO needs ECO_NAME, the folder of its change list in eco/)
+endif
+endif
+
+eco-timing eco-splice-cases eco-dry-run: THREADS = 4
 
 # The masks of a metal revision come from the base layers as taped out, so the start layout, rebuilt
-# from this tree's flow, must have the checksum of version 1.4's final DEF.
+# from this tree's flow, must have the checksum of the released final DEF.
 $(ECO_WORK)/base.ok: $(ECO_START) $(ECO_BASE)
 	@mkdir -p $(@D)
 	@echo "$$(cat $(ECO_BASE))  $(ECO_START)" | sha256sum --check --strict \
@@ -723,12 +751,8 @@ $(ECO_DIR)/layout/$(DESIGN_NAME).odb: $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_d
 	  || { tail -20 $(@D)/database.log; exit 1; }
 	@grep -A4 '^clock  *setup WNS' $(@D)/database.log | head -20
 
-.PHONY: eco-layout eco-rehearsal eco-rehearsal-timing eco-splice-cases
+.PHONY: eco-layout eco-timing eco-splice-cases
 eco-layout: $(addprefix $(ECO_FINAL)/$(DESIGN_NAME),.def .v .gds) $(ECO_DIR)/layout/$(DESIGN_NAME).odb
-
-eco-rehearsal:
-	$(MAKE) --no-print-directory ECO_NAME=eco_rehearsal ECO_CHANGES=eco/rehearsal/changes.tsv \
-	  $(addprefix $(BUILD_DIR)/eco_rehearsal/final/$(DESIGN_NAME),.def .v .gds)
 
 # setup at ss and hold at ff and tt through each touched signal net, and the arrivals at the clock leaf
 # that took the spare flop, on both layouts extracted alike
@@ -736,7 +760,7 @@ ECO_TIMING_DIR := $(ECO_DIR)/timing
 ECO_TIMING_before := $(ECO_START)
 ECO_TIMING_after := $(ECO_FINAL)/$(DESIGN_NAME).def
 
-eco-rehearsal-timing: $(ECO_FINAL)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
+eco-timing: $(ECO_FINAL)/$(DESIGN_NAME).def $(MACRO_LEFS) $(MACRO_LIBS)
 	@mkdir -p $(ECO_TIMING_DIR)
 	@$(foreach layout,before after, \
 	  LAYOUT_DEF=$(ECO_TIMING_$(layout)) TOUCHED_NETS=$(ECO_WORK)/touched_nets.tsv TIMING_WORK=$(ECO_TIMING_DIR)/$(layout) \
@@ -799,29 +823,6 @@ power-classes-cases:
 	  echo "bad_number: failed without its message, see $(POWER_CLASSES_DIR)/bad_number.log"; exit 1; \
 	fi
 
-# version 1.4.1, a metal revision of version 1.4: its RTL and bench are this tree's with the revision's
-# patches applied to a copy, and its layout is version 1.4's final layout changed in metal alone
-REVISION_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
-DESIGN_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-REVISION_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_DIR)/src/design.json"))["files"]))')
-
-$(REVISION_DIR)/src/design.json: design.json $(DESIGN_SOURCES) $(REVISION_PATCHES) scripts/revision_sources.py
-	python3 scripts/revision_sources.py --design design.json $(REVISION_PATCHES:%=--patch %) --out $(@D)
-
-# the revision's RTL synthesized alone, the reference of the equivalence check
-ifneq ($(SYNTH_DIR),$(REVISION_DIR)/synth)
-$(REVISION_DIR)/synth/$(DESIGN_NAME).v: $(REVISION_DIR)/src/design.json FORCE
-	@$(MAKE) --no-print-directory $@ SYNTH_DIR=$(REVISION_DIR)/synth RTL_FILES="$(REVISION_RTL)"
-endif
-
-.PHONY: revision-sources revision-synth revision-xcheck
-revision-sources: $(REVISION_DIR)/src/design.json
-revision-synth: $(REVISION_DIR)/synth/$(DESIGN_NAME).v
-
-# the four-state check on the revision's RTL
-revision-xcheck: $(REVISION_DIR)/src/design.json
-	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(REVISION_DIR)/xcheck RTL_FILES="$(REVISION_RTL)"
-
 # landing checks, and the whole sign-off from the RTL to GDS
 .PHONY: ci signoff
 ci:
@@ -831,19 +832,13 @@ ci:
 # SIGNOFF_ARGS=--record renews the sign-off's record of figures in runs/signoff.csv
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG := $(SIGNOFF_DIR).log
-ifeq ($(RELEASE),1.4)
-SIGNOFF_INPUTS := $(FINAL_DIR)/$(DESIGN_NAME).gds
-SIGNOFF_RTL :=
-else
-SIGNOFF_INPUTS := $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v) $(LAYOUT_DB) $(REVISION_DIR)/synth/$(DESIGN_NAME).v
-SIGNOFF_RTL = RTL_FILES="$(REVISION_RTL)"
-endif
+SIGNOFF_INPUTS := $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v) $(LAYOUT_DB)
 
 signoff: $(SIGNOFF_INPUTS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || true
 	@failed=""; \
-	$(MAKE) xcheck $(SIGNOFF_RTL) || failed="$$failed xcheck"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || failed="$$failed scan-sim"; \
 	$(MAKE) clock-report REPORT_DB=$(LAYOUT_DB) CLOCK_PARASITICS='$(SIGNOFF_DIR)/parasitics/{corner}.spef' \
 	  || failed="$$failed clock-report"; \
@@ -855,22 +850,24 @@ signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) output-hold || failed="$$failed output-hold"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) spare-check spare-check-cases eco-choose-cases || failed="$$failed spare-check"; \
+	$(MAKE) spare-reach eco-dry-run || failed="$$failed eco-dry-run"; \
 	$(MAKE) handoff handoff-check $(FINAL_DIR)/$(DESIGN_NAME).png $(FINAL_DIR)/spares.png || failed="$$failed handoff"; \
-	$(if $(filter 1.4.1,$(RELEASE)),$(MAKE) handoff-lef-compare || failed="$$failed handoff-lef-compare";) \
+	$(MAKE) handoff-lef-compare || failed="$$failed handoff-lef-compare"; \
 	$(MAKE) workload-figures || failed="$$failed workload-figures"; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-# a metal revision leaves the abstract that the top level placed as it was, pin by pin in whatever
-# order, and a copy with one pin moved must fail
+# the top level placed version 1.4's abstract, so every later version leaves it as it was, pin by pin
+# in whatever order, and a copy with one pin moved must fail
+ABSTRACT_REFERENCE := tests/fixtures/swa_1.4.lef
+
 .PHONY: handoff-lef-compare
 handoff-lef-compare: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
-	$(MAKE) --no-print-directory RELEASE=1.4 $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef
-	python3 scripts/lef_compare.py $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $<
+	python3 scripts/lef_compare.py $(ABSTRACT_REFERENCE) $<
 	@mkdir -p $(HANDOFF_DIR)/work/cases
 	@sed '0,/^      LAYER met4 ;/{n;s/RECT  *\([0-9.]*\)/RECT  1\1/}' $< > $(HANDOFF_DIR)/work/cases/moved_pin.lef
-	@if python3 scripts/lef_compare.py $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef $(HANDOFF_DIR)/work/cases/moved_pin.lef \
+	@if python3 scripts/lef_compare.py $(ABSTRACT_REFERENCE) $(HANDOFF_DIR)/work/cases/moved_pin.lef \
 	  > $(HANDOFF_DIR)/work/cases/moved_pin.log 2>&1; then \
 	  echo "moved_pin: passed, but must fail"; exit 1; \
 	elif grep -q "^lef compare: FAIL pin .* differs" $(HANDOFF_DIR)/work/cases/moved_pin.log; then \

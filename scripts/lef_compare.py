@@ -8,7 +8,7 @@ PIN = re.compile(r"^  PIN (\S+)\n(.*?)^  END \1\n", re.M | re.S)
 
 
 def read(path):
-    text = open(path).read()
+    text = "".join(line for line in open(path) if not line.startswith("#"))
     if not re.search(r"^MACRO \S+", text, re.M) or not re.search(r"^END LIBRARY", text, re.M):
         sys.exit(f"lef compare: {path} holds no MACRO or no END LIBRARY")
     pins = {}
