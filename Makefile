@@ -68,10 +68,19 @@ slew_FILES += $(BUILD_DIR)/slew/ss_open.spef $(BUILD_DIR)/slew/slew_pins.tsv
 route_FILES += flow/recover.tcl
 spares_FILES := $(BUILD_DIR)/spares/plan.tsv
 
-# islands of spare cells over the rows, by the settings, for the spare stage to create
-$(BUILD_DIR)/spares/plan.tsv: $(BUILD_DIR)/cts/$(DESIGN_NAME).def flow/spare_plan.py $(FLOW_SETTINGS) $(CELL_LEF)
+# islands of spare cells over the rows, by the settings, for the spare stage to create; redone when
+# the content of an input changes
+PLAN_INPUTS := $(BUILD_DIR)/cts/$(DESIGN_NAME).def flow/spare_plan.py $(FLOW_SETTINGS) $(CELL_LEF)
+
+$(BUILD_DIR)/spares/plan.sha256: $(PLAN_INPUTS) FORCE
 	@mkdir -p $(@D)
-	python3 flow/spare_plan.py --def $< --lef $(CELL_LEF) --settings $(FLOW_SETTINGS) --out $@.new > $(@D)/plan.log 2>&1 \
+	@sha256sum $(PLAN_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD_DIR)/spares/plan.tsv: $(BUILD_DIR)/spares/plan.sha256
+	@mkdir -p $(@D)
+	python3 flow/spare_plan.py --def $(BUILD_DIR)/cts/$(DESIGN_NAME).def --lef $(CELL_LEF) --settings $(FLOW_SETTINGS) \
+	  --out $@.new > $(@D)/plan.log 2>&1 \
 	  || { cat $(@D)/plan.log; exit 1; }
 	@cat $(@D)/plan.log
 	mv $@.new $@

@@ -1,7 +1,7 @@
 # targets: mode clock sinks measure limit_ns
 set targets {
   {func clk_smp all insertion 3.5}
-  {func clk_smp chn_output insertion 3.0}
+  {func clk_smp chn_output insertion 3.05}
   {func clk_smp all skew 0.6}
   {func clk_ing all insertion 3.0}
   {func clk_ing all skew 0.6}

@@ -1,22 +1,24 @@
 #!/usr/bin/env python3
-"""Write a copy of a routed DEF without the spare island nearest to most of the register unit's registers."""
+"""Write a copy of a routed DEF without every spare island in reach of one register of the register unit,
+the register that the fewest islands reach."""
 
 import re
 import sys
-from collections import Counter, defaultdict
 
 source, target = sys.argv[1:3]
+# wider than the check's 55 um, since places here are the cells' corners and the check counts centres
+reach_um = 70.0
 place = r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)"
-islands = defaultdict(list)
-registers = []
+islands = {}
+registers = {}
 for line in open(source):
     match = re.match(rf"\s*- spare_(\d+)_\S+ \S+ .*{place}", line)
     if match:
-        islands[match.group(1)].append((int(match.group(2)) / 1000, int(match.group(3)) / 1000))
+        islands.setdefault(match.group(1), []).append((int(match.group(2)) / 1000, int(match.group(3)) / 1000))
         continue
-    match = re.match(rf"\s*- u_regs\.\S+ \S*df\S* .*{place}", line)
+    match = re.match(rf"\s*- (u_regs\.\S+) \S*df\S* .*{place}", line)
     if match:
-        registers.append((int(match.group(1)) / 1000, int(match.group(2)) / 1000))
+        registers[match.group(1)] = (int(match.group(2)) / 1000, int(match.group(3)) / 1000)
 if not islands or not registers:
     sys.exit(f"{source}: no spare islands or no registers of u_regs")
 
@@ -25,8 +27,11 @@ def reach(point, island):
     return max(abs(point[0] - x) + abs(point[1] - y) for x, y in islands[island])
 
 
-served = Counter(min(islands, key=lambda island: reach(point, island)) for point in registers)
-island, count = served.most_common(1)[0]
+in_reach = {name: [island for island in islands if reach(point, island) <= reach_um] for name, point in registers.items()}
+register = min(sorted(in_reach), key=lambda name: len(in_reach[name]))
+removed_islands = set(in_reach[register])
+if not removed_islands:
+    sys.exit(f"{register} has no island in reach to take out")
 removed = 0
 section = None
 with open(target, "w") as writer:
@@ -35,8 +40,10 @@ with open(target, "w") as writer:
             section = "components"
         elif line.startswith("END COMPONENTS"):
             section = None
-        elif section and re.match(rf"\s*- spare_{island}_\S+ \S+ ", line):
-            removed += 1
-            continue
+        elif section:
+            match = re.match(r"\s*- spare_(\d+)_\S+ \S+ ", line)
+            if match and match.group(1) in removed_islands:
+                removed += 1
+                continue
         writer.write(line)
-print(f"island {island}, nearest to {count} of {len(registers)} registers of u_regs, taken out, {removed} cells")
+print(f"islands {', '.join(sorted(removed_islands))} in reach of {register} taken out, {removed} cells")
