@@ -213,3 +213,58 @@ The outline at 46%, the halved met4 straps, the schedule memory's read buffers a
      - low
      - Text corrected; the per-tree figures are in the clock report, not in the clock stage's log.
      - clock report of ``make signoff``
+
+Review of the spare plan of version 1.5
+---------------------------------------
+
+Version 1.5 redraws the spare islands around the reach of weak outputs and lowers the output registers' clock lead. A reader who had no part in the change got the requirements and the redrawn plan, with the islands and register places of a trial plan on version 1.4's placed design, before the flow ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan's figures for the output lead disagree: a 0.10 ns cut could lift the outputs' shift hold at ff by 0.004 to 0.023 ns, and if the lead at ss moves by twice the setting, output setup at ss falls below zero.
+     - high
+     - Measured on a first layout of version 1.5: the clock stage met its aim, but the sample tree came out one level deeper and 0.08 ns later than in version 1.4, and the repair read output setup at ss at -0.09 ns with a lead of 0.11 ns. The lead is 0.18 ns, which keeps output setup, and the hold against the mean at ff stays negative and is listed as open (Hold).
+     - sign-off setup at ss; ``make output-hold``
+   * - S2
+     - The spare stage moves a spare off a register's site by up to 19.5 um, more than the 5 um that the plan keeps in hand, so a register can end beyond 55 um.
+     - medium
+     - The plan keeps 7 um in hand, and the spare check measures the reach on the final layout. A plan that lays islands round the registers' sites was tried and dropped: it stretched the islands along their rows and took 15 minutes.
+     - spare check on the final layout, with a case that removes the register unit's nearest island
+   * - S3
+     - The reach of a ``buf_4`` is not given, and the reach islands are not evenly spaced: joining the 16 sticky bits needs a third island, whose root lies 131.6 um from a register, beyond a drive-1 output's reach.
+     - medium
+     - The reach is measured (``make spare-reach``: ``buf_4`` 495 um). The islands of each reach group are joined into chains with at most 55 um between centres, and between two islands up to 137.5 um apart the chain is at most one link longer than the straight way, so that a result passes from island to island on drive-1 outputs.
+     - dry run of the choice (``make eco-dry-run``) with metal revision 1.4.1's change list
+   * - S4
+     - The output controls have one island within reach, so a change that adds a register to both the hold-off and the slot strobe has one spare flop, and a spare flop on the output registers' leaf would delay it by about 18 ps.
+     - medium
+     - Each output control has two islands within reach (``spare_reach_depth``). A spare flop takes a leaf of the main tree, never the output registers' branch (Spare cells).
+     - spare check (depth of the output controls)
+   * - S5
+     - At the lattice's distance a datapath fix that taps a drive-1 register's net is out of reach.
+     - medium
+     - Stated in the specification as the plan's limit. The spare check reports the share of all registers within the reach.
+     - spare check (share of registers within reach)
+   * - S6
+     - The rows in the gaps along the north and south edges are neither channels nor columns, and a buffer there could lie 526 um from an island.
+     - low
+     - No change. The plan covers every row segment at least 20 um wide, the edge rows included, and islands stand in them.
+     - spare check (distance in the regions)
+   * - S7
+     - The area band's lower end, 4,300 um2, is below 0.8% of 540,148 um2.
+     - low
+     - Set to 4,322 to 8,102 um2.
+     - spare check (area)
+   * - S8
+     - The spare flops are not kept, and the stated reason, that a kept flop stops the tree builder, no longer applies once the spares come after the trees.
+     - low
+     - No change. The later stages leave the unclocked flops as they stand, and the spare check counts every spare of every island on the final layout.
+     - spare check (mix)

@@ -3,7 +3,7 @@ Integration notes
 
 The switchover aligner is handed to the modulator's top level as a hard block with its GDS, an abstract LEF, a netlist, Liberty timing views for the slow, typical and fast corners, extracted SPEF, the constraints of both modes and the hold report. The views are built by ``make handoff`` from the routed database and checked by ``make handoff-check``.
 
-Metal revision 1.4.1 keeps the abstract of version 1.4 pin for pin, so a top level placed with version 1.4 takes it unchanged. Its Liberty views, netlist and SPEF are rebuilt from the revision's layout. Software tells the two apart by ``ID`` bits 7:0 (0x01 and 0x02).
+Version 1.5 keeps the abstract of version 1.4 pin for pin, so a top level placed with version 1.4 takes it unchanged, and the hand-off constraints keep their budgets. Its Liberty views, netlist and SPEF are new, since the whole layout is. Software tells the versions apart by ``ID`` bits 7:0 (0x01 for versions 1.0 to 1.4, 0x02 for metal revision 1.4.1, 0x03 for version 1.5), and from version 1.5 ``STATUS`` bits 3 and 4 carry ``BEAM_FLAGS`` and ``HOLD_OFF`` (interface specification, Registers).
 
 Placement at the top level
 --------------------------

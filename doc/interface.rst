@@ -387,7 +387,7 @@ Registers are 32 bits wide and addressed by word. Reserved bits and unused addre
 
 Writing 1 to an ``ENABLE`` bit that was 0 restarts the beam: it counts as disabled until its next pass through the state loop's apply stage, and then primes at segment index 0 with its symbol count and buffer empty. Symbol numbering starts when the restart ends. Writing 0 stops the beam at once. Disabling or restarting drops the beam's pending apply and its prefetched segment. A beam's ``FILL`` counts from its enable. The live near-empty and near-full states are not readable, only their sticky bits. A sticky bit whose event comes in the same cycle as its clearing write stays set, and an ``UNDERFLOW_COUNT`` write that meets an underflow leaves the count at 1.
 
-``STATUS.BEAM_FLAGS`` (from version 1.4.1) is read-only and reads 1 while any bit of ``OVERFLOW`` or ``UNDERFLOW`` is set. It follows those bits: it reads 0 again once both registers are cleared, and a write to it is ignored. One read of ``STATUS``, a ring round trip of at most 320 ns, thus tells the host whether the per-beam registers need a read. ``STATUS.HOLD_OFF`` (from version 1.4.1) is w1c. It is set in each cycle in which the channelizer's hold-off, as registered at the pin, is high, so a hold-off at ``chn_holdoff`` in cycle n sets it at the end of cycle n + 1 and it reads 1 from cycle n + 2. It follows the w1c rules above: a hold-off in the cycle of its clearing write leaves it set, and ``rst_smp_n`` clears it. In versions 1.0 to 1.4, bits 3 and 4 read 0.
+``STATUS.BEAM_FLAGS`` (metal revision 1.4.1 and version 1.5) is read-only and reads 1 while any bit of ``OVERFLOW`` or ``UNDERFLOW`` is set. It follows those bits: it reads 0 again once both registers are cleared, and a write to it is ignored. One read of ``STATUS``, a ring round trip of at most 320 ns, thus tells the host whether the per-beam registers need a read. ``STATUS.HOLD_OFF`` (metal revision 1.4.1 and version 1.5) is w1c. It is set in each cycle in which the channelizer's hold-off, as registered at the pin, is high, so a hold-off at ``chn_holdoff`` in cycle n sets it at the end of cycle n + 1 and it reads 1 from cycle n + 2. It follows the w1c rules above: a hold-off in the cycle of its clearing write leaves it set, and ``rst_smp_n`` clears it. In versions 1.0 to 1.4, bits 3 and 4 read 0.
 
 A read of word 3 of a segment returns the live valid bit in bit 31, zero in bits 30:23 and the rate as written in bits 22:0. A register access takes 1 cycle of ``clk_smp`` from the request, a schedule read 4 and a schedule write 1 or 2.
 

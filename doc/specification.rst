@@ -383,7 +383,7 @@ The clock stage builds both chains by adding one buffer at a time and measuring 
      - 2.720, 2.733, 0.019
      - 1.762, 1.771, 0.014
 
-The limits are 3.5 ns of insertion for ``clk_smp`` (3.0 ns at the output registers), 3.0 ns for the other trees and 0.6 ns of skew each. At ss the latest ``clk_smp`` sink is 11 ps inside its limit. The output registers lead the main tree's mean by 0.39 ns, and the sign-off's port skew is 0.401 ns against 0.5 ns. The tree stages' figures are estimates on the clock stage's own parasitics: there the output registers lead by about 0.21 ns, and routing adds about 0.15 ns to the main tree. Paths into the memories rest on their typical-only views, so the memories' own clock-to-data figures are estimates.
+The limits are 3.5 ns of insertion for ``clk_smp`` (3.0 ns at the output registers, 3.05 ns from version 1.5, Budgets), 3.0 ns for the other trees and 0.6 ns of skew each. At ss the latest ``clk_smp`` sink is 11 ps inside its limit. The output registers lead the main tree's mean by 0.39 ns, and the sign-off's port skew is 0.401 ns against 0.5 ns. The tree stages' figures are estimates on the clock stage's own parasitics: there the output registers lead by about 0.21 ns, and routing adds about 0.15 ns to the main tree. Paths into the memories rest on their typical-only views, so the memories' own clock-to-data figures are estimates.
 
 In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, so that their mean arrivals in shift come within 0.27 ns of the sample tree's (table above), and sign-off checks hold in shift at every corner on the extracted trees.
 
@@ -411,7 +411,7 @@ From version 1.3 the route stage recovers power and area after its setup repair,
 Spare cells
 ~~~~~~~~~~~
 
-From version 1.4 the base layers hold 60 islands of spare cells, so that a fault found after the base masks are made can be fixed in metal and vias alone. Every island holds the same 15 cells, 103.85 um2, so the spares take 6,231 um2, 1.15% of version 1.3's cell area of 540,148 um2 (the plan allows 0.8% to 1.5%). The mix covers what a fix to a control or datapath bit needs: a register that can join a scan chain, a gate or two of decision logic, a select, a sum or compare bit, and inverters and buffers for polarity and drive. Among the types of each function it takes those that the final netlist of version 1.3 uses most.
+From version 1.4 the base layers hold islands of spare cells, so that a fault found after the base masks are made can be fixed in metal and vias alone. Version 1.4 had 60 islands of the same 15 cells, 103.85 um2 each, 6,231 um2 in all, 1.15% of version 1.3's cell area of 540,148 um2 (the plan allows 0.8% to 1.5%). Version 1.5 has 85 islands of 14 cells, 95.09 um2 each, 8,083 um2 in all (below). The mix covers what a fix to a control or datapath bit needs: a register that can join a scan chain, a gate or two of decision logic, a select, a sum or compare bit, and inverters and buffers for polarity and drive. Among the types of each function it takes those that the final netlist of version 1.3 uses most.
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +449,9 @@ From version 1.4 the base layers hold 60 islands of spare cells, so that a fault
      - 1,409
      - a sum, parity or compare bit
    * - ``xnor2_1``
-     - 1
+     - 1 (none from version 1.5)
      - 1,171
-     - a sum, parity or compare bit
+     - a sum, parity or compare bit, now an ``xor2_1`` and an ``inv_2``
    * - ``inv_2``
      - 2
      - 1,681 (and 4,006 ``inv_1``)
@@ -471,15 +471,43 @@ From version 1.4 the base layers hold 60 islands of spare cells, so that a fault
 
 The full adder (``fa_1``, 2,280 instances) is left out, since a sum bit is built from XOR, XNOR and an AND-OR-invert, and a second flop per island would have taken the area to 7,808 um2, 1.45% and within 320 um2 of the area goal.
 
-The islands lie in the standard-cell regions: the spine between the memory columns, the three channels between the memories, whose west and east ends are the ingress and channelizer edge regions, and the rows above the schedule memory. The plan (``flow/spare_plan.py``) covers the rows of every segment at least 20 um wide with diamonds of 135 um radius, in a row along each channel and on a lattice in the spine, each island then on the nearest place where its three rows are free. It holds every row point within 150 um (Manhattan) of an island's farthest spare and adds islands where that fails. The result is 37 islands in the spine, 6, 8 and 6 in the arms of the south, middle and north channels, and 3 above the schedule memory. Every cell with a logic function in those regions lies within 150 um of an island that holds every type, counted to the island's farthest spare. Taps, fill, decap and antenna diodes are not counted, since a fix never uses them.
+Version 1.5 keeps the mix and redraws where the islands stand. Metal revision 1.4.1 showed that a fix is limited by how far a weak output reaches within the slew limit, not by the distance to an island that the plan of version 1.4 held (150 um). ``make spare-reach`` (``scripts/spare_reach.py``) measures the reach at ss within 0.5 ns: the output slew from the cell's view at ss against the pin loads and the wire, whose capacitance is the 95th percentile over the routed signal nets of 50 to 500 um in the sign-off's extraction (0.225 fF/um on metal revision 1.4.1), since a spare's wire is routed last beside the wires already there. The model reads within -12% and +4% of the sign-off's slew on the revision's nets of 60 to 210 um.
 
-The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 600 um instead. They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads. Their farthest cells stand at the die's corners, up to 445 um from the nearest channel, whose end islands then serve them. This is a departure from the planned 150 um, and the final layout gives 573.0 um there.
+.. list-table:: Reach at ss within 0.5 ns, one ``nand2_1`` input as the load (metal revision 1.4.1's layout)
+   :header-rows: 1
 
-Islands of logic spares alone would fit the columns: a NAND2, a NOR2, an ``a21oi_1``, an ``inv_2`` and a ``buf_4`` take 9.2 um of row, so two rows of a 7.8 um column would hold them with their tie cell. About 16 such islands, spaced as in the spine, would bring the columns to 150 um for some 500 um2. They were not added, because the columns hold no register and no decision logic, and a fix there would be a repeater or a tie, which the channel islands reach with a ``buf_4``. Metal revision 1.4.1 showed that reach counts more than cover: a weak spare output or a new branch on a drive-1 register's net reaches only about 55 um within the slew limit at ss (Metal revision 1.4.1).
+   * - driver
+     - reach
+   * - a new load on an existing ``sdfxtp_1`` net of the register unit
+     - 45.9 um at the least, 93.6 um median (331 nets)
+   * - a new load on any ``sdfxtp_1`` net
+     - 34.5 um at the least, 101.6 um median (7,975 nets)
+   * - ``a21oi_1``, ``o21ai_1``, ``nor2_1`` output
+     - 46.6, 50.4 and 57.7 um
+   * - ``nand2_1``, ``inv_2`` output
+     - 121.0 and 289.2 um
+   * - ``buf_4`` output
+     - 495.3 um
+
+A spare's route was up to 26% longer than the Manhattan span of its pins in metal revision 1.4.1, so the plan holds 55 um (Manhattan) from a register to the farthest spare of an island, about 70 um of wire.
+
+Changes of function land in the control logic: the register unit (``u_regs``), the ring node's ``clk_smp`` side (the request and response registers, the crossing's reset stretch and the request synchronizer), the slew controller's flags (``strobe_q``, ``hit_q``, ``refill_late``) and the output unit's hold-off and slot registers (``holdoff_q``, ``slot_q``). These four reach groups (``spare_reach_groups`` in ``flow/settings.tcl``) hold 436 registers. The plan (``flow/spare_plan.py``) reads their places from the placed design after the clock trees and first gives every one of them an island whose farthest spare lies within 48 um, keeping 7 um of the 55 um in hand for spares that the spare stage moves off a register's or clock cell's site (they moved up to 26.9 um in the trials). Each output control gets two such islands, so that a change to both can have a register each. The islands are chosen greedily by the registers they reach, an island goes at the nearest place for any register that an island's laid-out cells leave beyond, and islands whose registers others reach as well are dropped. 63 islands serve the reach groups after the chains below, most of them in the register unit and the ring node at the north end of the spine.
+
+The datapath (the state loop, the resampler, the CORDIC and the writer's beam arrays) seldom changes function. Its islands move to the reach groups, so the lattice over the rest of the regions is coarser than in version 1.4: diamonds of 280 um radius in a row along each channel and on a lattice in the spine, with every row point held within 295 um of an island's farthest spare. The lattice takes what the spare area leaves, within 1.5% of the cell area, once the reach groups have their islands. A datapath fix that taps a drive-1 register's net is then out of reach unless the register happens to lie near an island (15.7% of all registers lie within 55 um of one), and such a fix needs a ``buf_4`` or ``inv_2`` relay. The reach islands count toward the cover. The plan also holds the columns beside the memories to their own distance and adds islands where either fails. The total is 85 islands of 14 cells and 8,083 um2, 1.48% of the cell area.
+
+The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 650 um instead (600 um in version 1.4, whose channel ends held more islands). They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads, and no register.
+
+Three other ways to reach further were weighed and not taken:
+
+* Islands of logic spares alone in the columns. A NAND2, a NOR2, an ``a21oi_1``, an ``inv_2`` and a ``buf_4`` take 9.2 um of row, so two rows of a 7.8 um column would hold them with their tie cell, and about 16 such islands would bring the columns to 150 um for some 500 um2. The columns hold no register and no decision logic, so no reach group lies there, and a repeater or tie that a fix there needs is reached by a channel island's ``buf_4`` (495 um).
+* A stronger spare flop (``sdfxtp_2``, 1.9 um2 more an island). In metal revision 1.4.1 the new register's own output met the slew limit. What failed were the taps on the existing registers' drive-1 outputs, which no spare's strength changes, and the clock-pin slew of the leaf that took the flop, which depends on its distance to the leaf.
+* A second ``buf_4`` in each island (7.5 um2 an island, about 470 um2 in all). In metal revision 1.4.1 the first-level gates of a wide OR could not leave their island within reach. Over the register unit the reach islands now stand close enough that a wide change spreads its levels over neighbouring islands, each with its own ``buf_4``, and the area went to more islands where changes land.
+
+A change that combines registers of one group, such as the OR of the sticky bits into the read of ``STATUS``, passes its result from island to island on drive-1 outputs. So the islands of each group are joined into chains whose links are at most 55 um between centres, and between two islands of a group up to 137.5 um apart the chain may be at most one link longer than the straight way. Where it is longer, islands go in along the straight way. A rule that only joined each group's islands into one chain was tried first: it took 46 islands for the reach groups, and the dry run below still found the way from the sticky registers to the read registers 116 to 133 um long on a drive-1 output, because the chains ran round.
 
 The spare flops are not clocked. A clocked spare flop draws about 2.2 uW at tt (19.5 mW over 8,808 flops in version 1.3), so 60 of them would cost 0.13 mW, where the power goal had 0.02 mW in hand. An unclocked flop instead needs the ECO to wire its clock pin to the nearest leaf net, which adds one sink to that leaf and moves its load and skew a little. In the ECO rehearsal one such sink, with its leaf routed again, made the leaf's 32 registers 18 ps later at ss (``runs/eco_01_rehearsal.rst``).
 
-Each island's ``conb_1`` drives two nets, ``spare_NN_hi`` and ``spare_NN_lo``. The NAND inputs, the AND inputs of ``a21oi_1`` and the ``B1`` input of ``o21ai_1`` are tied high, and every other input low, so that each input holds the value that lets the others through and a gate used with one input to spare keeps it as it stands. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low. Outputs are left open. The logic spares, the tie cells and their nets are kept (dont_touch). The flops are not, because a kept flop stops the tree builder. The spare stage (``flow/spares.tcl``) runs on the placed design once the clock trees are built. It creates the islands and fixes them (FIRM) on the sites that the plan gives, past the taps and with a free site each side of the tie cell for the npc.2 rule, and a spare whose site holds a register or a clock cell takes the nearest site clear of them. The logic is then legalized around the islands, with every cell on a clock net held in place, and the repair, route, ECO and slew stages see the spares as fixed cells. The stage follows the trees because with the spares in place before them, whether fixed before the placement's legalization or put on free sites after it, the tree builder made a deeper sample tree, 0.1 to 0.2 ns later at ss, which broke the output setup at ss and the insertion target (``runs/spares_01_stage.rst``). The spare check (``make spare-check``) measures the mix, the area, the ties and the distances on the final DEF, and fails if any is off its plan.
+Each island's ``conb_1`` drives two nets, ``spare_NN_hi`` and ``spare_NN_lo``. The NAND inputs, the AND inputs of ``a21oi_1`` and the ``B1`` input of ``o21ai_1`` are tied high, and every other input low, so that each input holds the value that lets the others through and a gate used with one input to spare keeps it as it stands. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low. Outputs are left open. The logic spares, the tie cells and their nets are kept (dont_touch). The flops are not, because a kept flop stops the tree builder. The spare stage (``flow/spares.tcl``) runs on the placed design once the clock trees are built. It creates the islands and fixes them (FIRM) on the sites that the plan gives, past the taps and with a free site each side of the tie cell for the npc.2 rule, and a spare whose site holds a register or a clock cell takes the nearest site clear of them. The logic is then legalized around the islands, with every cell on a clock net held in place, and the repair, route, ECO and slew stages see the spares as fixed cells. The stage follows the trees because with the spares in place before them, whether fixed before the placement's legalization or put on free sites after it, the tree builder made a deeper sample tree, 0.1 to 0.2 ns later at ss, which broke the output setup at ss and the insertion target (``runs/spares_01_stage.rst``). The spare check (``make spare-check``) measures the mix, the area, the ties, the distances and the reach of each reach group, with the output controls' two islands, on the final DEF, and fails if any is off its plan. It also reports the share of all registers within the reach. A spare flop used by a fix takes a leaf of the main tree, never the output registers' branch, whose lead the output budget depends on.
 
 The checks see the spares as follows.
 
@@ -544,10 +572,22 @@ The hold report times an output's hold as the sign-off does, against the early c
      - 1.665, 1.841
      - +0.061
      - -0.027
+   * - 1.5, tt
+     - ``u_state_loop.state[6][68]``
+     - 2.586, 2.859
+     - +0.149
+     - +0.012
+   * - 1.5, ff
+     - ``u_slew_ctrl.data_q[19]``
+     - 1.722, 1.903
+     - +0.066
+     - -0.024
 
 The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. From version 1.4 ``make output-hold`` (``scripts/output_hold_mean.tcl``) times every channelizer output so at tt and ff after each sign-off, and the rows of versions 1.3 and 1.4 come from it; it stops on a SPEF older than the layout, since one of another layout would still read. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold on version 1.2 is ``chn_beam[2]`` at ff, +0.051 ns.
 
 In version 1.3 the output registers are aimed 0.21 ns ahead of the mean in place of 0.24 ns. The sign-off's worst shift output hold is then +0.137 ns at tt and +0.062 ns at ff (``chn_sample[19]``), and the hand-off constraint check, in the router's timer, which takes the late arrival at the reference register less the common path, reads +0.058 and +0.007 ns, where version 1.2's views read -0.006 ns at ff. Against the mean the outputs kept +0.005 and -0.026 ns on version 1.3, and keep +0.004 and -0.027 ns on version 1.4, whose trees are version 1.3's. Lifting the figure at ff by the 0.03 ns it lacks would need about twice that at ss from the output setup margin, since the clock and data delays at ff are about half those at ss, and would take output setup at ss to about +0.1 ns. The lead was therefore cut only as far as the router's reading needed.
+
+Version 1.5 was to lift the figure to at least 0 at tt and ff with setup at ss held. It cannot, on its sample tree. Output setup at ss follows the output registers' own arrival, since the functional output budget counts from the clock's source, while the shift hold counts from the mean arrival of the sample tree. Version 1.5's tree came out one level deeper than version 1.4's (nine levels), about 0.08 ns later at ss on the clock stage's estimate, so the output registers had to arrive earlier against the mean to keep their setup. With the lead at 0.11 ns the repair read output setup at ss at -0.09 ns. With 0.18 ns the release layout keeps +0.029 ns of setup at ss on the outputs and +0.012 ns at tt and -0.024 ns at ff against the mean (``runs/version_15.rst``), against +0.004 and -0.027 ns in version 1.4. Since each 0.01 ns of hold at ff costs about 0.03 ns of setup at ss, a figure of 0 at ff would leave output setup near -0.06 ns. The other synthesis draws and clustering settings gave trees as deep or deeper, and the miss stands in ``signoff/pending``.
 
 The crossings that shift times end as follows (endpoints at ss).
 
@@ -577,7 +617,7 @@ Budgets
    * - budget
      - derivation
    * - channelizer output at ss
-     - 13.333 - 8.7 - 0.4 = 4.23 ns for clock insertion, clock-to-output, buffer and wire, with 5% late derate; with 0.85 ns from clock to output and 0.22 ns for the buf_8 port buffer at ss, both derated (``runs/route_03_clock_branches.rst``), insertion at the output flops is at most (4.23 - 1.07) / 1.05 = 3.0 ns, and the port skew limit puts them at most 0.5 ns ahead of the registers' mean
+     - 13.333 - 8.7 - 0.4 = 4.23 ns for clock insertion, clock-to-output, buffer and wire, with 5% late derate; with 0.85 ns from clock to output and 0.22 ns for the buf_8 port buffer at ss, both derated (``runs/route_03_clock_branches.rst``), insertion at the output flops is at most (4.23 - 1.07) / 1.05 = 3.0 ns. In version 1.5 the output flops are ``sdfxtp_2``, whose clock to output takes 0.80 ns derated, and the buffer 0.23 ns, so the figure is (4.23 - 1.03) / 1.05 = 3.05 ns (``runs/version_15.rst``). The port skew limit puts them at most 0.5 ns ahead of the registers' mean
    * - channelizer input at ss
      - 13.333 - 8.7 - 0.4 = 4.23 ns plus the capture flop's insertion
    * - channelizer input hold at ff
@@ -609,24 +649,22 @@ RTL freeze
 
 The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that commit. A later change to them needs a reason from a report, a review or a failing test, stated in its commit message. Coverage of lines and branches (at least 90% each) runs in CI from the freeze on.
 
-The freeze is lifted for the change of metal revision 1.4.1 alone, which adds two status bits and the layout's revision to ``ID``. That change stands as a patch in ``eco/status_bits/`` and is applied to a copy, so ``rtl/`` stays that of version 1.4 and rebuilds its layout.
+The freeze was lifted twice for one change: the two status bits and the layout's revision in ``ID``. Metal revision 1.4.1 carried it as a patch on a copy of the RTL and did not fit the spare cells, so version 1.5 takes it into ``rtl/`` (Metal revision 1.4.1, Version 1.5).
 
 Metal revision 1.4.1
 --------------------
 
-Version 1.4.1 changes three register fields (interface specification, Registers): ``STATUS.BEAM_FLAGS`` (bit 3, the OR of the 16 bits of ``OVERFLOW`` and ``UNDERFLOW``), ``STATUS.HOLD_OFF`` (bit 4, w1c, set by the hold-off register at the pin) and ``ID`` bits 7:0, the layout's revision, from 0x01 to 0x02. It is made in metal and vias alone on the final layout of version 1.4, from the spare cells of the Spare cells section. Ports, pins, the outline and every cell's place stay as they are.
+Version 1.4.1 changed three register fields (interface specification, Registers): ``STATUS.BEAM_FLAGS`` (bit 3, the OR of the 16 bits of ``OVERFLOW`` and ``UNDERFLOW``), ``STATUS.HOLD_OFF`` (bit 4, w1c, set by the hold-off register at the pin) and ``ID`` bits 7:0, the layout's revision, from 0x01 to 0x02. It was made in metal and vias alone on the final layout of version 1.4, from the spare cells of that version, and is built from commit d6bcc72. Ports, pins, the outline and every cell's place stayed as they were. It did not fit the spares within the slew limit and is not signed off, and version 1.5 takes the same change into the RTL (Version 1.5).
 
 Sources
 ~~~~~~~
 
-The tree keeps the RTL, testbench, constraints and flow of version 1.4, so that ``make`` rebuilds version 1.4's final DEF, and the revision's start is that rebuild. ``eco/status_bits/base.sha256`` holds the checksum of version 1.4's released DEF, and the ECO stops unless the rebuild has it. The other way, a compressed copy of the DEF in the repository (4.9 MB with xz), would keep the start independent of the tools' versions, but it is a routed database, which the project does not commit, and it would hide a change in the flow that a rebuild shows at once. Should a tool update ever change the rebuild, the checksum stops the revision, and version 1.4 is then rebuilt with the tools of its release.
-
-``make revision-sources`` copies the design's RTL and bench into ``build/swa/status_bits/src/``, applies ``eco/status_bits/rtl.patch`` and ``bench.patch`` and writes the copy's ``design.json``. The revision's RTL is synthesized alone as the reference of the equivalence check (``build/swa/status_bits/synth/``). Its sign-off configuration, ``signoff/status_bits.toml``, includes the same limits and goals as version 1.4's through ``signoff/swa.common.toml``.
+At commit d6bcc72 the tree kept the RTL, testbench, constraints and flow of version 1.4, so that ``make`` rebuilt version 1.4's final DEF, and the revision's start was that rebuild, held to the checksum of version 1.4's released DEF. The RTL and testbench changes stood as patches that ``make`` applied to a copy, and the revision's RTL was synthesized alone as the reference of the equivalence check. A compressed copy of the start DEF (4.9 MB with xz) was weighed and not kept, because it is a routed database, which the project does not commit, and it would hide a change in the flow that a rebuild shows at once.
 
 Change list
 ~~~~~~~~~~~
 
-``eco/status_bits/changes.tsv`` writes the changed cones as a netlist of spare cells: new nets, spares with the nets of their pins, and existing pins moved to new nets. An input that the list leaves out stays on its tie. The revision's RTL reads ``STATUS`` through the same response register as before, so each new read bit is added where the register unit's read logic had a constant for offset 3:
+``eco/status_bits/changes.tsv`` writes the changed cones as a netlist of spare cells, in the names of version 1.4's netlist: new nets, spares with the nets of their pins, and existing pins moved to new nets. An input that the list leaves out stays on its tie. The revision's RTL reads ``STATUS`` through the same response register as before, so each new read bit is added where the register unit's read logic had a constant for offset 3:
 
 * read bit 3 takes ``BEAM_FLAGS`` in place of the 0 that ``STATUS`` gave: the OR of the 16 sticky bits in NOR and NAND levels, then an ``a21oi_1`` with offset 3 (``u_regs._0212_``) on the response register's inverted input;
 * read bit 4 takes ``HOLD_OFF`` the same way, through a ``mux2_1`` selected by offset 3;
@@ -659,17 +697,33 @@ The moved pins are the inverted inputs of the response register's bits 3 and 4 (
 Choice of spares
 ~~~~~~~~~~~~~~~~
 
-``flow/eco_choose.py`` gives every spare of the list a free instance of its cell. The cost of an instance is the length of its connections, each to the nearest pin of an existing net or to the other spares of a new net, weighted by the crowding on the better of the two L-shaped routes: the share of the tracks on met1 to met4 that the start layout's wires take in 10 um tiles, times two. A quadratic term spreads repeaters along a long route, each further spare from one island costs 40 um, and a connection beyond the reach of its driver costs 20 times its excess. The reach is 150 um for a drive-1 cell and for a new load on an existing net, 250 um for drive 2, 450 um for drive 4 and 40 um from a clock leaf. The choice runs in rounds until no spare moves. A NOR2 or NAND2 of the list may take an ``o21ai_1`` or ``a21oi_1`` with its third input left on its tie. One ``o21ai_1`` is left out, because the router left a met1 spacing fault between its B1 and Y wires in three calls.
+``flow/eco_choose.py`` gives every spare of the list a free instance of its cell. The cost of an instance is the length of its connections, each to the nearest pin of an existing net or to the other spares of a new net, weighted by the crowding on the better of the two L-shaped routes: the share of the tracks on met1 to met4 that the start layout's wires take in 10 um tiles, times two. A quadratic term spreads repeaters along a long route, each further spare from one island costs 40 um, and a connection beyond the reach of its driver costs 20 times its excess. The reach is 150 um for a drive-1 cell and for a new load on an existing net, 250 um for drive 2, 450 um for drive 4 and 40 um from a clock leaf. The choice runs in rounds until no spare moves. A NOR2 or NAND2 of the list may take an ``o21ai_1`` or ``a21oi_1`` with its third input left on its tie. One ``o21ai_1`` of version 1.4's island 44 is left out, because the router left a met1 spacing fault between its B1 and Y wires in three calls. From version 1.5 the reach can also be given for a cell by name, the list can be settled from several orders (``--starts``) and an annealing of single moves among each spare's 40 nearest free cells follows (``--anneal``), because moving one spare at a time leaves a chain of gates where the first choices put it, and a table can take the list's names to another layout's (``--rename``).
 
 Why the change does not fit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold-off register and the ``ID`` change fit the spares in reach. ``BEAM_FLAGS`` does not, within the slew limit of 0.5 ns at ss. It needs a gate input on each of the 16 sticky registers' outputs, which are ``sdfxtp_1`` flops on nets of 15 to 50 um. On the first layout such a net reached 0.5 ns at about 105 um of wire (``u_regs.overflow[3]`` 0.53 ns at 112 um, ``overflow[0]`` under the limit at 98 um), so a new branch may be about 55 um long. Island 44 is the only one within that reach, 32 to 72 um from the 16 registers; island 43 lies 67 to 125 um away and every other island more than 150 um. Island 44's 14 logic cells would all be needed as taps, and the NOR outputs of the tree's first level, which reach about 60 um within the limit, would then have no cell left to carry them out of the island. The spare plan's 150 um spacing suits a fix of a few signals, not an OR over 16 registers of one unit. The three attempts and their figures are recorded in ``runs/eco_02_status_bits.rst``.
 
+Version 1.5
+-----------
+
+Version 1.5 is an all-layer revision. It takes the change of metal revision 1.4.1 into the RTL (``STATUS.BEAM_FLAGS``, ``STATUS.HOLD_OFF``, and ``ID`` 0x5357_4103 with the layout's revision 0x03), redraws the spare islands by the reach of weak outputs (Spare cells), and lowers the channelizer output registers' clock lead (Hold). Ports, the outline, the floorplan and every pin's place are those of version 1.4, and the hand-off abstract equals version 1.4's pin by pin (``scripts/lef_compare.py`` against ``tests/fixtures/swa_1.4.lef``). The whole flow runs again from synthesis.
+
+Four flow changes came with it, each where a first layout of version 1.5 stopped or missed a goal (``runs/version_15.rst``):
+
+* The route stage's guides keep 0.05 of met2 in hand in place of 0.1, because one gcell edge at the middle channel's west mouth, beside five of the writer's gate copies, stayed one track over.
+* The slew stage splits nets of several loads as well. The enable of six writer gate copies, one of them at the east edge 950 um from its driver, read 0.506 ns in OpenROAD's timer and under the guard in the place-and-route tool's.
+* Power recovery lets a cell step down wherever its path keeps the setup margin, with outputs under 0.35 ns and nets up to 250 um (0.1 ns, 0.3 ns and 150 um before). The synthesis of version 1.5 drew 2,994 um2 more for units that did not change, and the first layout drew 120.005 mW and 549,670 um2 of cells, over both goals.
+* The spare plan gives the reach groups their islands first, joins each group's islands into chains, and coarsens the lattice (Spare cells). ``xnor2_1`` left the mix, since an ``xor2_1`` with an ``inv_2`` stands in for it.
+
+A dry run of the choice of spares (``make eco-dry-run``) takes metal revision 1.4.1's change list to version 1.5's final layout. The list's nets and cells of version 1.4 are taken by role to pins of registers that keep their names (``eco/status_bits/names_1.5.tsv``): the read logic of a response bit to that bit's register, the ``HOLD_OFF`` terms to the new register's data input, and the hold-off, scan enable and clock leaf to the pins that carry them. Each connection is held to the reach measured on the revision's first layout (55 um onto an existing net, 60 um from a drive-1 output, 250 and 450 um from drives 2 and 4, 40 um from a clock leaf). No layout is built from it. On the release layout it took 27 spares from 18 islands with every connection within reach, after twelve orders of the list and an annealing of 4,000 moves (``runs/reports/eco_dry_run.txt``). The ``BEAM_FLAGS`` taps, the OR's levels and the read of bit 3 took islands 24 to 45 over the register unit, the hold-off route an ``inv_2`` and two ``buf_4`` from the islands by the output controls and on the way north, and the ``HOLD_OFF`` register a flop within 40 um of ``u_regs.overflow[4]``'s clock leaf. The same list on a plan of reach islands alone, without the chains, left 3 connections beyond reach, the longest the OR's output at 116 um from a drive-1 gate.
+
 Release
 -------
 
-Metal revision 1.4.1 is built by ``make signoff`` from this tree: version 1.4's layout, checked by checksum, with the change of the Metal revision 1.4.1 section. It is not signed off. The slew limit fails on the ``BEAM_FLAGS`` tree (1.424 ns at ss) and the clock-pin slew limit on the leaf of the new register (151.65 ps at tt), and both stand in ``signoff/pending`` (``runs/eco_02_status_bits.rst``, ``runs/signoff_10.rst``). Every other check passes, and it draws 119.85 mW at tt with 546,806 um2 of cells. Version 1.4 stays signed off.
+Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_11.rst``). It draws 119.66 mW at tt with 545,480 um2 of cells, the spares' 8,083 um2 included. The outputs' shift hold against the mean clock arrival, -0.024 ns at ff, stays open (Hold). The sha256 of its final DEF, the base of any later metal revision, is DEF_SHA.
+
+Metal revision 1.4.1 is built from commit d6bcc72: version 1.4's layout, checked by checksum, with the change of the Metal revision 1.4.1 section. It is not signed off. The slew limit fails on the ``BEAM_FLAGS`` tree (1.424 ns at ss) and the clock-pin slew limit on the leaf of the new register (151.65 ps at tt), and both stand in ``signoff/pending`` (``runs/eco_02_status_bits.rst``, ``runs/signoff_10.rst``). Every other check passes, and it draws 119.85 mW at tt with 546,806 um2 of cells. Version 1.4 stays signed off.
 
 Version 1.4 is built from commit 3256a98 and is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS, and the release run and the hand-off checks followed on that build (``runs/signoff_09.rst``). It adds the spare cells of the Spare cells section to the layout of version 1.3, with the RTL of version 1.2, and draws 119.83 mW at tt with 546,806 um2 of cells, the spares' 6,231 um2 included. The metal-only ECO that a fix will use was rehearsed on a copy of its final layout (``runs/eco_01_rehearsal.rst``).
 
