@@ -29,15 +29,34 @@ def main():
     length, _, members, fault = scan_chains.trace(graph, args.chain, ports)
     if fault or length < 3:
         sys.exit(f"scan_faults.py: chain {args.chain} of {args.netlist} is no good chain to break ({fault})")
-    victim = members[length // 2]
-
     with open(args.netlist) as handle:
         text = handle.read()
-    declared = victim + " " if victim.startswith("\\") else victim
-    instance = re.compile(r"(?<=\s)" + re.escape(declared) + r"\s*\((.*?)\)\s*;", re.S)
-    found = list(instance.finditer(text))
-    if len(found) != 1:
-        sys.exit(f"scan_faults.py: {len(found)} declarations of {victim} in {args.netlist}")
+
+    def declaration(name):
+        declared = name + " " if name.startswith("\\") else name
+        instance = re.compile(r"(?<=\s)" + re.escape(declared) + r"\s*\((.*?)\)\s*;", re.S)
+        found = list(instance.finditer(text))
+        if len(found) != 1:
+            sys.exit(f"scan_faults.py: {len(found)} declarations of {name} in {args.netlist}")
+        return found
+
+    def net_on(body, pin):
+        match = re.search(r"\.\s*" + pin + r"\s*\(\s*([^()]*?)\s*\)", body)
+        return match.group(1) if match else None
+
+    # A flop whose functional input is its chain neighbour's output, as in a pipeline copy, shifts
+    # alike when it captures, so the capture fault takes the flop nearest the middle whose D and SCD
+    # nets differ.
+    order = sorted(range(length), key=lambda k: (abs(k - length // 2), k))
+    index = order[0]
+    if args.fault == "capture":
+        index = next((k for k in order
+                      if net_on(declaration(members[k])[0].group(1), "D") != net_on(declaration(members[k])[0].group(1), "SCD")),
+                     None)
+        if index is None:
+            sys.exit(f"scan_faults.py: every flop of chain {args.chain} takes its scan input as its data input")
+    victim = members[index]
+    found = declaration(victim)
     pin, value = FAULTS[args.fault]
     body, count = re.subn(r"\.\s*" + pin + r"\s*\([^()]*\)", f".{pin}({value})", found[0].group(1))
     if count != 1:
@@ -46,7 +65,7 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.write(text[:start] + body + text[end:])
-    print(f"{args.fault}: {pin} of {victim}, flop {length // 2 + 1} of {length} in chain {args.chain}, tied low")
+    print(f"{args.fault}: {pin} of {victim}, flop {index + 1} of {length} in chain {args.chain}, tied low")
 
 
 if __name__ == "__main__":
