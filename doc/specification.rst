@@ -721,7 +721,7 @@ A dry run of the choice of spares (``make eco-dry-run``) takes metal revision 1.
 Release
 -------
 
-Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_11.rst``). It draws 119.66 mW at tt with 545,480 um2 of cells, the spares' 8,083 um2 included. The outputs' shift hold against the mean clock arrival, -0.024 ns at ff, stays open (Hold). The sha256 of its final DEF, the base of any later metal revision, is DEF_SHA.
+Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_11.rst``). It draws 119.66 mW at tt with 545,479 um2 of cells, the spares' 8,083 um2 included. The outputs' shift hold against the mean clock arrival, -0.024 ns at ff, stays open (Hold). The sha256 of its final DEF, the base of any later metal revision, is 19bfcc25349c92d36cb3628c3e015ade8e208bb50b6f7117ec1f51904738f1e6.
 
 Metal revision 1.4.1 is built from commit d6bcc72: version 1.4's layout, checked by checksum, with the change of the Metal revision 1.4.1 section. It is not signed off. The slew limit fails on the ``BEAM_FLAGS`` tree (1.424 ns at ss) and the clock-pin slew limit on the leaf of the new register (151.65 ps at tt), and both stand in ``signoff/pending`` (``runs/eco_02_status_bits.rst``, ``runs/signoff_10.rst``). Every other check passes, and it draws 119.85 mW at tt with 546,806 um2 of cells. Version 1.4 stays signed off.
 

@@ -48,3 +48,10 @@ release_1.2_fef5761,final,0.177,0.000,0.051,0,0,548273
 release_1.3_1b642fa,final,0.159,0.000,0.062,0,0,540148
 release_1.4_3256a98,final,0.160,0.000,0.061,0,0,546806
 release_1.4.1_d6bcc72,final,0.160,0.000,0.061,0,0,546806
+version_15_run1,global_route,,,,1,,
+version_15_run2,global_route,,,,1,,
+version_15_run3,slew,,,,0,,
+version_15_run4,final,0.039,0.000,0.061,0,0,549670
+version_15_run5,cts,,,,,,
+version_15_run6,final,0.048,0.000,0.056,0,0,543700
+release_1.5_fe6c036,final,0.029,0.000,0.066,0,0,545479
