@@ -66,6 +66,7 @@ slew_INPUT := $(BUILD_DIR)/eco/$(DESIGN_NAME).odb
 $(foreach name,cts repair route eco slew,$(eval $(name)_FILES := $(SHIFT_SDC_FILE)))
 slew_FILES += $(BUILD_DIR)/slew/ss_open.spef $(BUILD_DIR)/slew/slew_pins.tsv
 route_FILES += flow/recover.tcl
+cts_FILES += flow/scan_balance.tcl
 spares_FILES := $(BUILD_DIR)/spares/plan.tsv
 
 # islands of spare cells over the rows, by the settings, for the spare stage to create; redone when

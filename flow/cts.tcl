@@ -722,6 +722,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set_dont_touch [$output_root getName]
 
+# scan_clk's branches to the ingress and ring muxes, balanced in shift with the trees as now built
+source [file dirname [info script]]/scan_balance.tcl
+balance_scan_branches
+
 # Later repairs would resize tree buffers to skew clocks on purpose, down to buf_1 on the way to
 # the north end, which made the latest sinks later than the insertion target. The trees stay as built.
 set tree_cells [lmap inst [$block getInsts] {

@@ -107,6 +107,13 @@ set free_memory_clock_count 9
 # follows the output registers' own arrival, and version 1.5's sample tree is a level deeper and
 # about 0.08 ns later, so each 0.01 ns less lead costs about 0.012 ns of it.
 set output_clock_lead_ns 0.18
+# The scan clock's branches to the ingress and ring muxes lose buffers that lie on them alone until
+# those trees' mean arrival in shift meets the sample tree's (flow/scan_balance.tcl). A removal keeps
+# the slew at the pins of the net it lengthens within this figure at ss, and must gain this much of
+# the error, the sum over both trees of registers times the square of the distance (ns2).
+set scan_clock_port scan_clk
+set scan_branch_slew_ns 0.35
+set scan_branch_gain 0.5
 # The nine write clock pins spread about 0.4 ns among themselves, so their mean leads the registers'
 # to keep the latest inside the insertion limit. The writer's paths into them have nanoseconds of setup.
 # With the clock gates, sign-off read the east column's write clocks up to 0.44 ns after the west's,
