@@ -876,7 +876,9 @@ ABSTRACT_REFERENCE := tests/fixtures/swa_1.4.lef
 handoff-lef-compare: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 	python3 scripts/lef_compare.py $(ABSTRACT_REFERENCE) $<
 	@mkdir -p $(HANDOFF_DIR)/work/cases
-	@sed '0,/^      LAYER met4 ;/{n;s/RECT  *\([0-9.]*\)/RECT  1\1/}' $< > $(HANDOFF_DIR)/work/cases/moved_pin.lef
+	@# the first shape of the first pin moved east, far outside the outline
+	@sed '0,/^ *RECT /s/RECT  *\([0-9.]*\)/RECT  1\1/' $< > $(HANDOFF_DIR)/work/cases/moved_pin.lef
+	@cmp -s $< $(HANDOFF_DIR)/work/cases/moved_pin.lef && { echo "moved_pin: no shape was moved"; exit 1; } || true
 	@if python3 scripts/lef_compare.py $(ABSTRACT_REFERENCE) $(HANDOFF_DIR)/work/cases/moved_pin.lef \
 	  > $(HANDOFF_DIR)/work/cases/moved_pin.log 2>&1; then \
 	  echo "moved_pin: passed, but must fail"; exit 1; \
