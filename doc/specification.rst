@@ -385,7 +385,7 @@ The clock stage builds both chains by adding one buffer at a time and measuring 
 
 The limits are 3.5 ns of insertion for ``clk_smp`` (3.0 ns at the output registers, 3.05 ns from version 1.5, Budgets), 3.0 ns for the other trees and 0.6 ns of skew each. At ss the latest ``clk_smp`` sink is 11 ps inside its limit. The output registers lead the main tree's mean by 0.39 ns, and the sign-off's port skew is 0.401 ns against 0.5 ns. The tree stages' figures are estimates on the clock stage's own parasitics: there the output registers lead by about 0.21 ns, and routing adds about 0.15 ns to the main tree. Paths into the memories rest on their typical-only views, so the memories' own clock-to-data figures are estimates.
 
-In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, so that their mean arrivals in shift come within 0.27 ns of the sample tree's (table above), and sign-off checks hold in shift at every corner on the extracted trees.
+In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, so that their mean arrivals in shift come within 0.27 ns of the sample tree's (table above), and sign-off checks hold in shift at every corner on the extracted trees. Since version 1.5 the clock stage delays the ingress and ring trees after the tree builder has run, to meet their gated registers, and then balances ``scan_clk``'s branches to their muxes again (``flow/scan_balance.tcl``): it takes out buffers that lie on those branches alone while that brings the two trees' mean arrivals in shift nearer the sample tree's, keeping the slew on the lengthened net within 0.35 ns at ss on the placement's estimate. On version 1.5 the ingress and ring trees arrive in shift 0.095 and 0.229 ns after the sample tree at ss (0.50 and 0.43 ns before the balance), and ``scan_clk``'s skew over all registers is 0.795 ns at ss (Hold).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -572,22 +572,34 @@ The hold report times an output's hold as the sign-off does, against the early c
      - 1.665, 1.841
      - +0.061
      - -0.027
-   * - 1.5, tt
+   * - 1.5 first release layout, tt
      - ``u_state_loop.state[6][68]``
      - 2.586, 2.859
      - +0.149
      - +0.012
-   * - 1.5, ff
+   * - 1.5 first release layout, ff
      - ``u_slew_ctrl.data_q[19]``
      - 1.722, 1.903
      - +0.066
      - -0.024
+   * - 1.5, tt
+     - ``u_state_loop.state[5][72]``
+     - 2.564, 2.835
+     - +0.172
+     - +0.037
+   * - 1.5, ff
+     - ``u_writer.gen_beam[5].port_data[15]``
+     - 1.706, 1.885
+     - +0.082
+     - -0.008
 
 The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. From version 1.4 ``make output-hold`` (``scripts/output_hold_mean.tcl``) times every channelizer output so at tt and ff after each sign-off, and the rows of versions 1.3 and 1.4 come from it; it stops on a SPEF older than the layout, since one of another layout would still read. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold on version 1.2 is ``chn_beam[2]`` at ff, +0.051 ns.
 
 In version 1.3 the output registers are aimed 0.21 ns ahead of the mean in place of 0.24 ns. The sign-off's worst shift output hold is then +0.137 ns at tt and +0.062 ns at ff (``chn_sample[19]``), and the hand-off constraint check, in the router's timer, which takes the late arrival at the reference register less the common path, reads +0.058 and +0.007 ns, where version 1.2's views read -0.006 ns at ff. Against the mean the outputs kept +0.005 and -0.026 ns on version 1.3, and keep +0.004 and -0.027 ns on version 1.4, whose trees are version 1.3's. Lifting the figure at ff by the 0.03 ns it lacks would need about twice that at ss from the output setup margin, since the clock and data delays at ff are about half those at ss, and would take output setup at ss to about +0.1 ns. The lead was therefore cut only as far as the router's reading needed.
 
-Version 1.5 was to lift the figure to at least 0 at tt and ff with setup at ss held. It cannot, on its sample tree. Output setup at ss follows the output registers' own arrival, since the functional output budget counts from the clock's source, while the shift hold counts from the mean arrival of the sample tree. Version 1.5's tree came out one level deeper than version 1.4's (nine levels), about 0.08 ns later at ss on the clock stage's estimate, so the output registers had to arrive earlier against the mean to keep their setup. With the lead at 0.11 ns the repair read output setup at ss at -0.09 ns. With 0.18 ns the release layout keeps +0.029 ns of setup at ss on the outputs and +0.012 ns at tt and -0.024 ns at ff against the mean (``runs/version_15.rst``), against +0.004 and -0.027 ns in version 1.4. Since each 0.01 ns of hold at ff costs about 0.03 ns of setup at ss, a figure of 0 at ff would leave output setup near -0.06 ns. The other synthesis draws and clustering settings gave trees as deep or deeper, and the miss stands in ``signoff/pending``.
+Version 1.5 was to lift the figure to at least 0 at tt and ff with setup at ss held. It lifts it to +0.037 ns at tt and -0.008 ns at ff, with output setup at ss at +0.043 ns, and no further on its sample tree. Output setup at ss follows the output registers' own arrival, since the functional output budget counts from the clock's source, while the shift hold counts from the mean arrival of the sample tree. Version 1.5's tree came out one level deeper than version 1.4's (nine levels), about 0.08 ns later at ss on the clock stage's estimate, so the output registers had to arrive earlier against the mean to keep their setup. With the lead at 0.11 ns the repair read output setup at ss at -0.09 ns. With 0.18 ns the first release layout kept +0.029 ns of setup at ss on the outputs and +0.012 ns at tt and -0.024 ns at ff against the mean (``runs/version_15.rst``), against +0.004 and -0.027 ns in version 1.4. Since each 0.01 ns of hold at ff costs about 0.03 ns of setup at ss, a figure of 0 at ff would have left output setup near -0.04 ns. The other synthesis draws and clustering settings gave trees as deep or deeper.
+
+The mean that the tester's budgets count from is that of every ``scan_clk`` register, the ingress and ring trees' 838 among them. On the first release layout those two trees arrived in shift 0.50 and 0.43 ns after the sample tree at ss (0.20 and 0.16 ns at ff), because the tree builder had balanced ``scan_clk``'s branches to their muxes before the clock stage delayed the trees to meet their gated registers (Clock trees). That pulled the mean 0.017 ns later at ff than the sample tree's own, which the output registers lead. The clock stage now takes buffers off those two branches until the trees' mean arrivals in shift meet the sample tree's (``flow/scan_balance.tcl``): two buffers came out, and at sign-off the trees arrive 0.095 and 0.229 ns after the sample tree at ss (0.055 and 0.091 ns at ff), since the placement's estimate reads the ring branch short. On the release layout the outputs keep +0.037 ns at tt and -0.008 ns at ff against the mean, with output setup at ss at +0.043 ns. A perfect balance would gain about 0.006 ns more at ff. The rest needs the output lead, whose aim moves by about 0.015 ns at ss from layout to layout, more than the trade allows: trial layouts with the lead at 0.17 and 0.16 ns came out at -0.023 and -0.027 ns at ff with output setup at +0.027 and +0.026 ns, since their main trees and output branches came out otherwise. The miss stands in ``signoff/pending``.
 
 The crossings that shift times end as follows (endpoints at ss).
 
@@ -709,19 +721,20 @@ Version 1.5
 
 Version 1.5 is an all-layer revision. It takes the change of metal revision 1.4.1 into the RTL (``STATUS.BEAM_FLAGS``, ``STATUS.HOLD_OFF``, and ``ID`` 0x5357_4103 with the layout's revision 0x03), redraws the spare islands by the reach of weak outputs (Spare cells), and lowers the channelizer output registers' clock lead (Hold). Ports, the outline, the floorplan and every pin's place are those of version 1.4, and the hand-off abstract equals version 1.4's pin by pin (``scripts/lef_compare.py`` against ``tests/fixtures/swa_1.4.lef``). The whole flow runs again from synthesis.
 
-Four flow changes came with it, each where a first layout of version 1.5 stopped or missed a goal (``runs/version_15.rst``):
+Five flow changes came with it, each where a layout of version 1.5 stopped or missed a goal (``runs/version_15.rst``):
 
 * The route stage's guides keep 0.05 of met2 in hand in place of 0.1, because one gcell edge at the middle channel's west mouth, beside five of the writer's gate copies, stayed one track over.
 * The slew stage splits nets of several loads as well. The enable of six writer gate copies, one of them at the east edge 950 um from its driver, read 0.506 ns in OpenROAD's timer and under the guard in the place-and-route tool's.
 * Power recovery lets a cell step down wherever its path keeps the setup margin, with outputs under 0.35 ns and nets up to 250 um (0.1 ns, 0.3 ns and 150 um before). The synthesis of version 1.5 drew 2,994 um2 more for units that did not change, and the first layout drew 120.005 mW and 549,670 um2 of cells, over both goals.
 * The spare plan gives the reach groups their islands first, joins each group's islands into chains, and coarsens the lattice (Spare cells). ``xnor2_1`` left the mix, since an ``xor2_1`` with an ``inv_2`` stands in for it.
+* The clock stage balances ``scan_clk``'s branches to the ingress and ring muxes in shift after it has delayed those trees (Clock trees), since on the first release layout they pulled the mean arrival that the outputs' shift hold counts from 0.017 ns later at ff (Hold).
 
-A dry run of the choice of spares (``make eco-dry-run``) takes metal revision 1.4.1's change list to version 1.5's final layout. The list's nets and cells of version 1.4 are taken by role to pins of registers that keep their names (``eco/status_bits/names_1.5.tsv``): the read logic of a response bit to that bit's register, the ``HOLD_OFF`` terms to the new register's data input, and the hold-off, scan enable and clock leaf to the pins that carry them. Each connection is held to the reach measured on the revision's first layout (55 um onto an existing net, 60 um from a drive-1 output, 250 and 450 um from drives 2 and 4, 40 um from a clock leaf). No layout is built from it. On the release layout it took 27 spares from 18 islands with every connection within reach, after twelve orders of the list and an annealing of 4,000 moves (``runs/reports/eco_dry_run.txt``). The ``BEAM_FLAGS`` taps, the OR's levels and the read of bit 3 took islands 24 to 45 over the register unit, the hold-off route an ``inv_2`` and two ``buf_4`` from the islands by the output controls and on the way north, and the ``HOLD_OFF`` register a flop within 40 um of ``u_regs.overflow[4]``'s clock leaf. The same list on a plan of reach islands alone, without the chains, left 3 connections beyond reach, the longest the OR's output at 116 um from a drive-1 gate.
+A dry run of the choice of spares (``make eco-dry-run``) takes metal revision 1.4.1's change list to version 1.5's final layout. The list's nets and cells of version 1.4 are taken by role to pins of registers that keep their names (``eco/status_bits/names_1.5.tsv``): the read logic of a response bit to that bit's register, the ``HOLD_OFF`` terms to the new register's data input, and the hold-off, scan enable and clock leaf to the pins that carry them. Each connection is held to the reach measured on the revision's first layout (55 um onto an existing net, 60 um from a drive-1 output, 250 and 450 um from drives 2 and 4, 40 um from a clock leaf). No layout is built from it. On the release layout it took 27 spares from 17 islands with every connection within reach, after twelve orders of the list and an annealing of 4,000 moves (``runs/reports/eco_dry_run.txt``). The ``BEAM_FLAGS`` taps, the OR's levels and the read of bit 3 took islands 24 to 45 over the register unit, the hold-off route an ``inv_2`` and two ``buf_4`` from the islands by the output controls and on the way north, and the ``HOLD_OFF`` register a flop within 40 um of ``u_regs.overflow[4]``'s clock leaf. The same list on a plan of reach islands alone, without the chains, left 3 connections beyond reach, the longest the OR's output at 116 um from a drive-1 gate.
 
 Release
 -------
 
-Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_11.rst``). It draws 119.66 mW at tt with 545,479 um2 of cells, the spares' 8,083 um2 included. The outputs' shift hold against the mean clock arrival, -0.024 ns at ff, stays open (Hold). The sha256 of its final DEF, the base of any later metal revision, is 19bfcc25349c92d36cb3628c3e015ade8e208bb50b6f7117ec1f51904738f1e6.
+Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_11.rst``). It draws 119.56 mW at tt with 545,638 um2 of cells, the spares' 8,083 um2 included. The outputs' shift hold against the mean clock arrival, -0.008 ns at ff, stays open (Hold). The sha256 of its final DEF, the base of any later metal revision, is d899eb4998abf0d02e792360c1472159314b676a5d0b59a16d878bde57d7ad0f. A first release layout, without the balance of the scan clock's branches, had the checksum 19bfcc25349c92d36cb3628c3e015ade8e208bb50b6f7117ec1f51904738f1e6 and was signed off from a clean checkout as well; it is not the base of a revision.
 
 Metal revision 1.4.1 is built from commit d6bcc72: version 1.4's layout, checked by checksum, with the change of the Metal revision 1.4.1 section. It is not signed off. The slew limit fails on the ``BEAM_FLAGS`` tree (1.424 ns at ss) and the clock-pin slew limit on the leaf of the new register (151.65 ps at tt), and both stand in ``signoff/pending`` (``runs/eco_02_status_bits.rst``, ``runs/signoff_10.rst``). Every other check passes, and it draws 119.85 mW at tt with 546,806 um2 of cells. Version 1.4 stays signed off.
 

@@ -54,4 +54,7 @@ version_15_run3,slew,,,,0,,
 version_15_run4,final,0.039,0.000,0.061,0,0,549670
 version_15_run5,cts,,,,,,
 version_15_run6,final,0.048,0.000,0.056,0,0,543700
-release_1.5_fe6c036,final,0.029,0.000,0.066,0,0,545479
+version_15_run7,final,0.029,0.000,0.066,0,0,545479
+version_15_run8_lead017,final,0.027,0.000,0.067,0,0,
+version_15_run8_lead016,final,0.026,0.000,0.064,0,0,
+release_1.5_2dab236,final,0.043,0.000,0.082,0,0,545638
