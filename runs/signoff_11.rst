@@ -96,4 +96,4 @@ Its clock report showed the ingress and ring trees 0.50 and 0.43 ns after the sa
 CI
 --
 
-CI_RESULT
+``.ci/run`` on a fresh clone of commit c0ed008, the commit of this record, with an empty ``HOME`` passed 14 of 14 steps in 417 s. Among them were the sign-off's function checks (221 s), the X check, the placed layout's equivalence and early sign-off, the floorplan check and the scan shift with its fault cases. The clock stage's scan branch balance comes after placement, so CI does not run it.
