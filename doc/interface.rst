@@ -201,7 +201,7 @@ The sample pipeline advances at the end of every cycle except these:
 Epoch and segments
 ------------------
 
-A segment is applied at an epoch boundary. When ``epoch_strobe`` is high in cycle 0, every enabled beam whose next segment has been prefetched, and whose start epoch ``s`` satisfies ``epoch_count - s >= 0`` as a signed 32-bit difference, gets a pending apply. A segment whose start has passed therefore applies at the next strobe rather than never. The pending bits are visible to the state loop from cycle 3, whatever the pipeline does in cycles 1 and 2. After that only advancing cycles count:
+A segment is applied at an epoch boundary. When ``epoch_strobe`` is high in cycle 0, every enabled beam whose next segment is in its registers in cycle 1, and whose start epoch ``s`` satisfies ``epoch_count - s >= 0`` as a signed 32-bit difference, gets a pending apply. A segment whose start has passed therefore applies at the next strobe rather than never. The pending bits are visible to the state loop from cycle 3, whatever the pipeline does in cycles 1 and 2. After that only advancing cycles count:
 
 - Each beam applies the segment in its first pass through the apply stage in an advancing cycle at or after cycle 3.
 - From the apply stage to the port a slot takes 19 advances.
@@ -233,7 +233,7 @@ The first new sample of each beam therefore leaves at a fixed latency, given by 
 
 Each stopped cycle after cycle 2 adds one cycle to these figures, so latency counted in advancing cycles is at most 29, within the 32 of the requirements.
 
-The slew controller reads each beam's next segment from the schedule memory into registers, four words per beam, and fetches the following segment once a beam has applied one. Refilling all eight beams takes at most 40 cycles, so strobes must be at least 48 cycles apart. A strobe that finds an enabled beam whose next segment is valid but not yet prefetched sets ``STATUS.REFILL_LATE`` one cycle later, and that segment is compared at the next strobe.
+The slew controller reads each beam's next segment from the schedule memory into registers, four words per beam, and fetches the following segment once a beam has applied one. A beam waits for its fetch in each cycle in which it is enabled and out of restart, holds no segment (from the cycle after its apply), its next segment's valid bit is set and no ring write to that segment lands. The fetch engine reads one word in each cycle and can start a segment in the cycle in which it reads the last word of the one before, so it starts at most one segment every four cycles. Among the beams waiting in a cycle it starts the first one after the beam that it started last, counting from 0 to 7 and round again (beam 0 first after ``rst_smp_n``), so no beam waits for more than seven fetches. A segment whose fetch starts in cycle f is in the beam's registers from cycle f + 7. Refilling all eight beams takes at most 40 cycles, so strobes must be at least 48 cycles apart.
 
 Priming and start
 -----------------
@@ -434,8 +434,8 @@ Shared resources
      - the pending copy applies, the memory takes the write
    * - valid-bit write and clear on apply in one cycle
      - the write wins
-   * - strobe and unfinished refill
-     - ``REFILL_LATE`` is set and that beam's segment waits for the next strobe
+   * - strobe and unfinished refill, or strobe and pending apply
+     - ``REFILL_LATE`` is set, and the beam's next segment applies as soon as it is in its registers if its start has come by that strobe (Epoch and segments)
    * - hold-off or realignment and a segment change
      - stopped cycles after cycle 2 do not count towards the boundary
    * - hold-off and realignment together

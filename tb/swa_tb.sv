@@ -479,9 +479,9 @@ module swa_tb;
     $display("%s: %0d checks, %0d errors, %0d samples, %0d applies, %0d ring frames served, %0d retried, %0d cycles held off",
              test_name, check_count, error_count, board.valid_total, board.applies, ring.served_total, ring.retry_total,
              chan.held_total);
-    $display("%s: %0d first samples on a new segment, %0d realignments, %0d late refills, %0d double advances, %0d underflows, %0d saturated samples",
-             test_name, board.latency_count, board.realign_total, board.refill_late_events, board.double_total, board.underflow_total,
-             board.saturated_total);
+    $display("%s: %0d first samples on a new segment, %0d realignments, %0d late refills, %0d late applies, %0d double advances, %0d underflows, %0d saturated samples",
+             test_name, board.latency_count, board.realign_total, board.refill_late_events, board.late_applies, board.double_total,
+             board.underflow_total, board.saturated_total);
     $display("%s: %0d passes advancing by none, %0d by two with a preroll of one and %0d with more, %0d underflows at a start",
              test_name, board.advance_zero_total, board.double_preroll_one_total, board.double_preroll_more_total,
              board.underflow_start_total);
@@ -972,6 +972,8 @@ module swa_tb;
     longint slot_at;
     int offset;
     int unsigned length;
+    int unsigned after_before;
+    int unsigned at_before;
 
     start_up();
     setup_running(8'hFF, 8'h55, 64);
@@ -1012,6 +1014,129 @@ module swa_tb;
       chan.wait_until(slot_at + 80);
     end
     chan.wait_cycles(400);
+
+    // strobes at the minimum spacing across a hold-off
+    late_refill(38, 1);
+    late_refill(60, 1);
+
+    // a segment in one cycle after a strobe, with no strobe late, and then segments in at a strobe's own cycle
+    after_before = board.arrivals_after_strobe;
+    late_refill(4, 0);
+    check(board.arrivals_after_strobe > after_before,
+          "bench: late refill with a hold-off of 4 cycles: no segment came in one cycle after a strobe");
+    at_before = board.arrivals_at_strobe;
+    late_refill(77, 0);
+    check(board.arrivals_at_strobe > at_before,
+          "bench: late refill with a hold-off of 77 cycles: no segment came in at a strobe");
+  endtask
+
+  // Seven strobes 48 cycles apart, with a hold-off from one cycle after the second. A long hold-off leaves beams a
+  // segment behind, and the late refills must bring each back to segment index 0 by the last strobe.
+  task automatic late_refill(int unsigned length, bit late_required);
+    logic [31:0] first_epoch;
+    longint at;
+    longint finish_at;
+    longint low;
+    longint high;
+    bit fill_kept;
+    bit done;
+    int unsigned late_before;
+    int unsigned applies_before;
+    int unsigned after_before;
+    int unsigned at_before;
+    int unsigned tickets[9];
+    logic [31:0] value;
+    string indices;
+
+    // every beam on segment 0, with the segments after the one in force applied late by the same strobe
+    framer.feed_all(8'hFF, FEED_TARGET, 90);
+    first_epoch = epoch_now + 1;
+    for (int b = 0; b < 8; b++)
+      do
+        put_segment(b, make_segment(first_epoch, symbols(3), random32(), 23'd0));
+      while (write_slot[b] != 1);
+    wait_fill(8'hFF, 80);
+    settle();
+    strobe(first_epoch, random_range(0, 7));
+    for (int k = 0; k < 100; k++) begin
+      done = 1;
+      for (int b = 0; b < 8; b++)
+        if (board.next_index[b] != 1 || board.pending[b])
+          done = 0;
+      if (done)
+        break;
+      chan.wait_cycles(8);
+    end
+    check(done, $sformatf("bench: late refill with a hold-off of %0d cycles: the beams did not reach segment 1", length));
+
+    // segment s due at the strobe of epoch first_epoch + s
+    for (int s = 1; s < 8; s++)
+      for (int b = 0; b < 8; b++)
+        put_segment(b, make_segment(first_epoch + s, symbols(3), random32(), 23'd0));
+    ring.write(REG_STATUS, 32'h4);
+    settle();
+
+    late_before = board.refill_late_events;
+    applies_before = board.late_applies;
+    after_before = board.arrivals_after_strobe;
+    at_before = board.arrivals_at_strobe;
+    at = phase_cycle(board.cycle + 8, random_range(0, 7));
+    for (int k = 0; k < 7; k++)
+      chan.strobe(at + k * STROBE_SPACING, first_epoch + 1 + k);
+    chan.holdoff(at + STROBE_SPACING + 1, length);
+    epoch_now = first_epoch + 7;
+    finish_at = at + 6 * STROBE_SPACING + 60;
+    fill_kept = 1;
+    while (board.cycle < finish_at) begin
+      for (int b = 0; b < 8; b++) begin
+        board.fill_bounds(b, low, high);
+        if (low < 60 || high > 120)
+          fill_kept = 0;
+      end
+      chan.wait_cycles(1);
+    end
+    check(fill_kept, $sformatf("bench: late refill with a hold-off of %0d cycles: a buffer left 60 to 120 symbols", length));
+
+    // the status and every beam's index, read at once
+    tickets[0] = ring.request(1, REG_STATUS, 0);
+    for (int b = 0; b < 8; b++)
+      tickets[b + 1] = ring.request(1, REG_SEGMENT_INDEX + b, 0);
+    ring.wait_request(tickets[8]);
+    value = ring.requests[tickets[0]].result;
+    if (board.refill_late_events > late_before)
+      check(value[STATUS_REFILL_LATE], $sformatf("late refill with a hold-off of %0d cycles: STATUS reads %h, REFILL_LATE clear",
+                                                 length, value));
+    else
+      check(!value[STATUS_REFILL_LATE], $sformatf("late refill with a hold-off of %0d cycles: STATUS reads %h, REFILL_LATE set with no strobe late",
+                                                  length, value));
+    indices = "";
+    for (int b = 0; b < 8; b++) begin
+      value = ring.requests[tickets[b + 1]].result;
+      indices = {indices, $sformatf(" %0d", value)};
+      check(value == 0, $sformatf("late refill with a hold-off of %0d cycles: beam %0d at SEGMENT_INDEX %0d, expected 0", length, b,
+                                  value));
+    end
+    note($sformatf("late refill with a hold-off of %0d cycles: STATUS %h, SEGMENT_INDEX%s, %0d beams unable at a strobe, %0d late applies",
+                   length, ring.requests[tickets[0]].result, indices, board.refill_late_events - late_before,
+                   board.late_applies - applies_before));
+    note($sformatf("late refill with a hold-off of %0d cycles: %0d segments in one cycle after a strobe, %0d in at a strobe's own cycle",
+                   length, board.arrivals_after_strobe - after_before, board.arrivals_at_strobe - at_before));
+    if (late_required)
+      check(board.refill_late_events > late_before,
+            $sformatf("bench: late refill with a hold-off of %0d cycles: no strobe found a beam unable to take its segment", length));
+    ring.write(REG_STATUS, 32'h4);
+  endtask
+
+  task automatic test_late_refill();
+    int unsigned length;
+    start_up();
+    set_enable(8'hFF);
+    if ($value$plusargs("holdoff_cycles=%d", length))
+      late_refill(length, length == 38 || length == 60);
+    else begin
+      late_refill(38, 1);
+      late_refill(60, 1);
+    end
   endtask
 
   // priming from near empty and near full, short starts, enable toggled
@@ -1238,6 +1363,7 @@ module swa_tb;
     longint at;
     longint last;
     int unsigned late_beam;
+    int unsigned late_before;
     int unsigned id;
     int unsigned slot;
     logic [31:0] saved;
@@ -1245,14 +1371,16 @@ module swa_tb;
     start_up();
     setup_running(8'hFF, 8'h33, 64);
 
-    // strobes 48 cycles apart, then one right behind the last apply
-    program_next(8'hFF, epoch_past);
-    program_next(8'hFF, epoch_past);
+    // strobes 48 cycles apart, then one right behind the last apply, which finds the late beam's next segment
+    // still being fetched and applies it once it is in
+    program_next(8'hFF, epoch_now + 1);
+    program_next(8'hFF, epoch_now + 2);
     settle();
     at = phase_cycle(board.cycle + 8, 2);
     late_beam = (board.apply_beam_next + (at + STROBE_SPACING + 10 - board.cycle)) % 8;
-    program_next(8'h01 << late_beam, epoch_past);
+    program_next(8'h01 << late_beam, epoch_now + 3);
     settle();
+    late_before = board.late_applies;
     at = phase_cycle(board.cycle + 8, 2);
     chan.strobe(at, epoch_now + 1);
     chan.strobe(at + STROBE_SPACING, epoch_now + 2);
@@ -1272,6 +1400,8 @@ module swa_tb;
     expect_register(REG_STATUS, 32'h4, 32'h4, "REFILL_LATE");
     ring.write(REG_STATUS, 32'h4);
     chan.wait_cycles(60);
+    check(board.next_index[late_beam] == write_slot[late_beam] && board.late_applies == late_before + 1,
+          "bench: the late beam's segment did not apply once it was in its registers");
     strobe(epoch_now + 1, 4);
     chan.wait_cycles(60);
 
@@ -1337,7 +1467,7 @@ module swa_tb;
     for (int b = 0; b < 8; b++) begin
       program_next(~(8'h01 << b), epoch_past);
       program_next(8'h01 << b, epoch_now + 3);
-      program_next(~(8'h01 << b), epoch_past);
+      program_next(~(8'h01 << b), epoch_now + 2);
       for (int k = 0; k < 3; k++) begin
         settle();
         strobe(epoch_now + 1, random_range(0, 7));
@@ -1380,7 +1510,7 @@ module swa_tb;
       beam = k % 8;
       offset = k / 2 - 6;
       program_next(8'h01 << beam, epoch_past);
-      program_next(8'h01 << beam, epoch_past);
+      program_next(8'h01 << beam, epoch_now + 2);
       settle();
       slot = (board.next_index[beam] + 1) % 8;
       start_ns = ring_fall_ns + 8.0 * ring_period;
@@ -1792,6 +1922,14 @@ module swa_tb;
 
   initial begin
     wait (test_ready);
+    if (test_name == "late_refill") begin
+      test_late_refill();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
     if (test_name == "priming") begin
       test_priming();
       finish_bench();
@@ -1849,8 +1987,8 @@ module swa_tb;
   initial begin
     wait (test_ready);
     #1;
-    if (!(test_name inside {"workload", "resets", "holdoff", "boundary", "priming", "ring", "segments", "saturation", "flow_control",
-                            "directed", "long_holdoff"})) begin
+    if (!(test_name inside {"workload", "resets", "holdoff", "boundary", "late_refill", "priming", "ring", "segments", "saturation",
+                            "flow_control", "directed", "long_holdoff"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end

@@ -5,12 +5,24 @@ package swa_tb_board_pkg;
   import swa_model_pkg::*;
   import swa_tb_pkg::*;
 
+  // fetch state of a beam's next segment
+  localparam int unsigned FETCH_NONE = 0;
+  localparam int unsigned FETCH_WAIT = 1;
+  localparam int unsigned FETCH_BUSY = 2;
+  localparam int unsigned FETCH_HELD = 3;
+  localparam int unsigned FETCH_VAGUE = 4;
+
+  localparam int unsigned WAIT_NO = 0;
+  localparam int unsigned WAIT_YES = 1;
+  localparam int unsigned WAIT_UNSURE = 2;
+
   typedef struct {
     int unsigned beam;
     bit valid;
     logic [31:0] sample;
     bit optional;
     bit first;
+    bit late;
     longint strobe;
     bit underflow;
     bit saturated;
@@ -123,19 +135,35 @@ package swa_tb_board_pkg;
     bit segment_valid[8][8];
     int unsigned next_index[8];
     longint index_change[8];
-    longint fetch_not_before[8];
-    longint fetch_ready_by[8];
     bit pending[8];
+    bit pending_late[8];
     longint pending_from[8];
     longint pending_strobe[8];
-    longint pending_stop_base[8];
     longint pending_clear[8];
     swa_segment_t pending_segment[8];
     longint last_strobe;
     longint last_apply[8];
     bit strobe_phase_open;
     int unsigned applies;
+    int unsigned late_applies;
     int unsigned refill_late_events;
+    int unsigned arrivals_after_strobe;
+    int unsigned arrivals_at_strobe;
+    logic [31:0] memory_incoming[256];
+
+    // fetch engine
+    bit engine_exact;
+    longint engine_free;
+    logic [7:0] engine_last;
+    int unsigned fetch_state[8];
+    longint fetch_start[8];
+    longint fetch_not_before[8];
+    longint fetch_ready_by[8];
+    longint restart_until[8];
+    longint restart_stop_base[8];
+    bit following[8];
+    logic [31:0] follow_epoch[8];
+    longint follow_strobe[8];
 
     // registers
     logic [8:0] low_mark;
@@ -185,6 +213,7 @@ package swa_tb_board_pkg;
         memory[a] = 0;
         memory_known[a] = 0;
         memory_changing[a] = 0;
+        memory_incoming[a] = 0;
       end
       latency_max = 0;
       latency_count = 0;
@@ -206,7 +235,10 @@ package swa_tb_board_pkg;
       underflow_run_total = 0;
       reset_window_total = 0;
       applies = 0;
+      late_applies = 0;
       refill_late_events = 0;
+      arrivals_after_strobe = 0;
+      arrivals_at_strobe = 0;
       accept_order = 0;
       stall_until = -1;
       enable_changing = 0;
@@ -262,9 +294,15 @@ package swa_tb_board_pkg;
         last_issue[b] = -1;
         next_index[b] = 0;
         index_change[b] = cycle;
+        fetch_state[b] = FETCH_NONE;
+        fetch_start[b] = -1000;
         fetch_not_before[b] = NEVER;
         fetch_ready_by[b] = NEVER;
+        restart_until[b] = -1000;
+        restart_stop_base[b] = 0;
+        following[b] = 0;
         pending[b] = 0;
+        pending_late[b] = 0;
         pending_clear[b] = -1000;
         last_apply[b] = -1000;
         underflow_issued[b] = 0;
@@ -280,6 +318,9 @@ package swa_tb_board_pkg;
         sticky_last[i] = -1;
       end
       holdoff_sure = -1000;
+      engine_exact = 1;
+      engine_free = cycle;
+      engine_last = 8'h80;
     endfunction
 
     // sticky flags, STATUS bits 0 to 4 and then one register of eight beam bits each. STATUS.BEAM_FLAGS has no
@@ -401,9 +442,10 @@ package swa_tb_board_pkg;
 
     // register writes, as the ring host sees them
     function void write_open(int unsigned address, logic [31:0] data);
-      if (address < 256)
+      if (address < 256) begin
         memory_changing[address] = 1;
-      else if (address == REG_ENABLE) begin
+        memory_incoming[address] = data;
+      end else if (address == REG_ENABLE) begin
         enable_changing = 1;
         for (int b = 0; b < 8; b++) begin
           enable_next[b] = data[b];
@@ -453,11 +495,6 @@ package swa_tb_board_pkg;
         end
         if (address % 4 == 3)
           segment_valid[b][s] = data[31];
-        if (s == next_index[b] && segment_valid[b][s]) begin
-          if (open_cycle < fetch_not_before[b] || fetch_not_before[b] == NEVER)
-            fetch_not_before[b] = open_cycle;
-          fetch_ready_by[b] = cycle + STROBE_SPACING;
-        end
       end else if (address == REG_ENABLE) begin
         enable_changing = 0;
         for (b = 0; b < 8; b++) begin
@@ -475,11 +512,12 @@ package swa_tb_board_pkg;
             consumed_view[b] = 0;
             next_index[b] = 0;
             index_change[b] = cycle;
-                running_change[b] = cycle;
-            if (segment_valid[b][0]) begin
-              fetch_not_before[b] = open_cycle;
-              fetch_ready_by[b] = cycle + STROBE_SPACING;
-            end
+            running_change[b] = cycle;
+            // the restart ends at the beam's next pass through the apply stage, after the write has landed
+            fetch_state[b] = FETCH_NONE;
+            following[b] = 0;
+            restart_until[b] = cycle + 8;
+            restart_stop_base[b] = stop_count;
           end else if (!data[b] && enabled[b]) begin
             enabled[b] = 0;
             if (!stopping[b])
@@ -487,6 +525,8 @@ package swa_tb_board_pkg;
             stopping[b] = 1;
             stop_until[b] = cycle + 2 * PORT_ADVANCES + 16;
             running_change[b] = cycle;
+            fetch_state[b] = FETCH_NONE;
+            following[b] = 0;
             if (pending[b])
               fail($sformatf("%s: bench disabled beam %0d with a pending apply", where(), b));
           end
@@ -565,7 +605,7 @@ package swa_tb_board_pkg;
           e.may[8 + b] = pending[b] || (t - pending_clear[b] < 24);
           e.must[8 + b] = 0;
           if (enabled[b] && segment_valid[b][next_index[b]] && !pending[b] && t - pending_clear[b] > 24) begin
-            e.must[16 + b] = t >= fetch_ready_by[b];
+            e.must[16 + b] = surely_held(b, t);
             e.may[16 + b] = 1;
           end else begin
             e.must[16 + b] = 0;
@@ -704,15 +744,14 @@ package swa_tb_board_pkg;
           stop_count++;
           slot_present = 0;
         end
-        for (int b = 0; b < 8; b++)
-          if (pending[b] && cycle == pending_from[b] - 1)
-            pending_stop_base[b] = stop_count;
       end else if (align_cycle != NEVER) begin
         if (holdoff || hold_last)
           fail($sformatf("%s: bench drove chn_holdoff while the slot phase was being set", where()));
         if (cycle == align_cycle + 9)
           set_phase();
       end
+
+      fetch_step();
 
       for (int b = 0; b < 8; b++)
         if (stopping[b] && cycle > stop_until[b])
@@ -731,6 +770,7 @@ package swa_tb_board_pkg;
       idle.sample = 0;
       idle.optional = 0;
       idle.first = 0;
+      idle.late = 0;
       idle.strobe = 0;
       idle.underflow = 0;
       idle.saturated = 0;
@@ -778,7 +818,7 @@ package swa_tb_board_pkg;
             sticky_event(REG_UNDERFLOW, slot_now.beam, slot_now.issued, cycle + 2);
           if (slot_now.saturated)
             sticky_event(REG_STATUS, STATUS_SATURATION, slot_now.issued, cycle + 2);
-          if (slot_now.first) begin
+          if (slot_now.first && !slot_now.late) begin
             int unsigned latency;
             latency = cycle - slot_now.strobe;
             latency_count++;
@@ -814,6 +854,7 @@ package swa_tb_board_pkg;
       s.sample = 0;
       s.optional = 0;
       s.first = 0;
+      s.late = 0;
       s.strobe = 0;
       s.underflow = 0;
       s.saturated = 0;
@@ -849,6 +890,7 @@ package swa_tb_board_pkg;
       end
       if (apply) begin
         s.first = 1;
+        s.late = pending_late[b];
         s.strobe = pending_strobe[b];
         segment_applied(b, was_running);
       end
@@ -881,12 +923,13 @@ package swa_tb_board_pkg;
 
     function void segment_applied(int unsigned b, bit was_running);
       int unsigned index;
-      longint ready_stops;
       index = next_index[b];
       pending[b] = 0;
       pending_clear[b] = cycle;
       last_apply[b] = cycle;
       applies++;
+      if (pending_late[b])
+        late_applies++;
       if (strobe_phase_open) begin
         phases_seen[b] = 1;
         strobe_phase_open = 0;
@@ -894,9 +937,7 @@ package swa_tb_board_pkg;
       segment_valid[b][index] = 0;
       next_index[b] = (index + 1) % 8;
       index_change[b] = cycle;
-      ready_stops = stop_count - pending_stop_base[b];
-      fetch_not_before[b] = cycle + 4;
-      fetch_ready_by[b] = pending_strobe[b] + STROBE_SPACING + ready_stops;
+      fetch_state[b] = FETCH_NONE;
       // the writer's count in the apply stage, which a word landing about now may or may not reach
       if (!was_running) begin
         running_change[b] = cycle;
@@ -928,13 +969,29 @@ package swa_tb_board_pkg;
     endfunction
 
     function void take_strobe(logic [31:0] epoch);
-      swa_segment_t segment;
       int unsigned index;
+      int unsigned after;
+      bit written;
+      bit held;
       if (cycle - last_strobe < longint'(STROBE_SPACING))
         note($sformatf("%s: strobe %0d cycles after the previous one", where(), cycle - last_strobe));
       last_strobe = cycle;
       strobe_phase_open = 1;
+
+      // a segment that comes in in the strobe's own cycle is still compared with the count of the strobe before
+      for (int b = 0; b < 8; b++)
+        if (fetch_state[b] == FETCH_BUSY && cycle >= fetch_start[b] + FETCH_CYCLES) begin
+          fetch_state[b] = FETCH_HELD;
+          if (following[b]) begin
+            arrivals_at_strobe++;
+            note($sformatf("%s: beam %0d segment %0d in at the strobe, %s by the strobe in cycle %0d", where(), b, next_index[b],
+                           due_word(segment_due(b, next_index[b], follow_epoch[b])), follow_strobe[b]));
+            follow_arrival(b);
+          end
+        end
+
       for (int b = 0; b < 8; b++) begin
+        following[b] = 0;
         if (enable_changing && enable_next[b] != enabled[b]) begin
           fail($sformatf("%s: bench strobed while beam %0d's ENABLE bit changes", where(), b));
           continue;
@@ -945,37 +1002,287 @@ package swa_tb_board_pkg;
           fail($sformatf("%s: bench strobed with beam %0d enabled and the slot phase unknown", where(), b));
           continue;
         end
+
+        // previous segment still pending
         if (pending[b]) begin
-          fail($sformatf("%s: bench strobed while beam %0d still has a pending apply", where(), b));
+          after = (next_index[b] + 1) % 8;
+          if (memory_changing[schedule_address(b, after, 3)])
+            fail($sformatf("%s: bench cannot predict whether beam %0d follows the strobe, because the valid bit of its segment %0d is being written",
+                           where(), b, after));
+          else if (segment_valid[b][after])
+            refill_late(b, epoch);
           continue;
         end
+
         index = next_index[b];
+        written = 0;
         for (int w = 0; w < 4; w++)
           if (memory_changing[schedule_address(b, index, w)])
-            fail($sformatf("%s: bench strobed while beam %0d's next segment is being written", where(), b));
+            written = 1;
+        if (written) begin
+          fail($sformatf("%s: bench strobed while beam %0d's next segment is being written", where(), b));
+          continue;
+        end
         if (!segment_valid[b][index])
           continue;
-        if (cycle + 2 < fetch_not_before[b]) begin
-          refill_late_events++;
-          sticky_event(REG_STATUS, STATUS_REFILL_LATE, cycle, cycle + 6);
+        if (fetch_wait(b) == WAIT_UNSURE) begin
+          fail($sformatf("%s: bench cannot predict whether beam %0d's segment %0d is in its registers at the strobe, because the beam is restarting",
+                         where(), b, index));
           continue;
         end
-        if (cycle < fetch_ready_by[b]) begin
-          fail($sformatf("%s: bench strobed while beam %0d's refill may be under way", where(), b));
+
+        // in the registers in cycle 1 or not
+        case (fetch_state[b])
+          FETCH_HELD: held = 1;
+          FETCH_BUSY: held = cycle + 1 >= fetch_start[b] + FETCH_CYCLES;
+          FETCH_VAGUE: held = fetch_ready_by[b] != NEVER && cycle + 1 >= fetch_ready_by[b];
+          default: held = 0;
+        endcase
+        if (fetch_state[b] == FETCH_VAGUE && !held && cycle + 1 >= fetch_not_before[b]) begin
+          fail($sformatf("%s: bench cannot predict whether beam %0d's segment %0d is in its registers at the strobe (fetch timing unknown from cycle %0d)",
+                         where(), b, index, fetch_not_before[b] - FETCH_CYCLES));
           continue;
         end
-        for (int w = 0; w < 4; w++) begin
-          if (!memory_known[schedule_address(b, index, w)])
-            fail($sformatf("%s: bench has no copy of beam %0d segment %0d word %0d", where(), b, index, w));
-          segment = set_segment_word(segment, w, memory[schedule_address(b, index, w)]);
+        if (!held) begin
+          refill_late(b, epoch);
+          continue;
         end
-        segment.flags_rate[31] = 1;
-        if ($signed(epoch - segment.start_epoch) >= 0) begin
-          pending[b] = 1;
-          pending_from[b] = cycle + 3;
-          pending_strobe[b] = cycle;
-          pending_segment[b] = segment;
-          pending_stop_base[b] = stop_count;
+        if (fetch_state[b] == FETCH_BUSY) begin
+          arrivals_after_strobe++;
+          note($sformatf("%s: beam %0d segment %0d in one cycle after the strobe, %s", where(), b, index,
+                         due_word(segment_due(b, index, epoch))));
+        end
+        if (segment_due(b, index, epoch)) begin
+          give_pending(b, cycle + 3, 0);
+          start_follow(b, epoch);
+        end
+      end
+    endfunction
+
+    function void start_follow(int unsigned b, logic [31:0] epoch);
+      following[b] = 1;
+      follow_epoch[b] = epoch;
+      follow_strobe[b] = cycle;
+    endfunction
+
+    // a strobe that finds the beam unable to take its segment
+    function void refill_late(int unsigned b, logic [31:0] epoch);
+      refill_late_events++;
+      sticky_event(REG_STATUS, STATUS_REFILL_LATE, cycle, cycle + 6);
+      start_follow(b, epoch);
+    endfunction
+
+    function bit segment_due(int unsigned b, int unsigned index, logic [31:0] epoch);
+      return $signed(epoch - memory[schedule_address(b, index, 0)]) >= 0;
+    endfunction
+
+    function string due_word(bit due);
+      if (due)
+        return "due";
+      return "not due";
+    endfunction
+
+    // the beam's next segment, as the bench's copy of the memory holds it, becomes pending
+    function void give_pending(int unsigned b, longint from, bit late);
+      swa_segment_t segment;
+      int unsigned index;
+      index = next_index[b];
+      for (int w = 0; w < 4; w++) begin
+        if (!memory_known[schedule_address(b, index, w)])
+          fail($sformatf("%s: bench has no copy of beam %0d segment %0d word %0d", where(), b, index, w));
+        segment = set_segment_word(segment, w, memory[schedule_address(b, index, w)]);
+      end
+      segment.flags_rate[31] = 1;
+      pending[b] = 1;
+      pending_late[b] = late;
+      pending_from[b] = from;
+      pending_strobe[b] = late ? follow_strobe[b] : cycle;
+      pending_segment[b] = segment;
+      fetch_state[b] = FETCH_NONE;
+    endfunction
+
+    // a following beam's segment in its registers for the first cycle
+    function void follow_arrival(int unsigned b);
+      int unsigned index;
+      index = next_index[b];
+      for (int w = 0; w < 4; w++)
+        if (memory_changing[schedule_address(b, index, w)]) begin
+          fail($sformatf("%s: bench cannot predict which copy of beam %0d's segment %0d came into its registers", where(), b, index));
+          following[b] = 0;
+          return;
+        end
+      if (cycle >= trace_first && cycle <= trace_last)
+        $display("trace %0d: beam %0d segment %0d in, %s by the strobe in cycle %0d", cycle, b, index,
+                 due_word(segment_due(b, index, follow_epoch[b])), follow_strobe[b]);
+      if (segment_due(b, index, follow_epoch[b]))
+        give_pending(b, cycle + 2, 1);
+      else
+        following[b] = 0;
+    endfunction
+
+    // whether the beam waits for the fetch engine in this cycle
+    function int unsigned fetch_wait(int unsigned b);
+      int unsigned index;
+      int unsigned address;
+      bit changing;
+      bit incoming;
+      if (enable_changing && enable_next[b] != enabled[b])
+        return WAIT_UNSURE;
+      if (!enabled[b])
+        return WAIT_NO;
+      if (restart_held[b] || cycle < restart_until[b] + (stop_count - restart_stop_base[b]))
+        return WAIT_UNSURE;
+      if (pending[b] || last_apply[b] == cycle)
+        return WAIT_NO;
+      index = next_index[b];
+      changing = 0;
+      incoming = 0;
+      for (int w = 0; w < 4; w++) begin
+        address = schedule_address(b, index, w);
+        if (memory_changing[address]) begin
+          changing = 1;
+          if (w == 3 && memory_incoming[address][31])
+            incoming = 1;
+        end
+      end
+      if (changing && (segment_valid[b][index] || incoming))
+        return WAIT_UNSURE;
+      return segment_valid[b][index] ? WAIT_YES : WAIT_NO;
+    endfunction
+
+    function void make_vague(int unsigned b);
+      if (fetch_state[b] == FETCH_VAGUE)
+        return;
+      fetch_state[b] = FETCH_VAGUE;
+      fetch_not_before[b] = cycle + FETCH_CYCLES;
+      fetch_ready_by[b] = NEVER;
+    endfunction
+
+    function bit surely_held(int unsigned b, longint t);
+      case (fetch_state[b])
+        FETCH_HELD: return 1;
+        FETCH_BUSY: return t >= fetch_start[b] + FETCH_CYCLES;
+        FETCH_VAGUE: return fetch_ready_by[b] != NEVER && t >= fetch_ready_by[b];
+        default: return 0;
+      endcase
+    endfunction
+
+    // fetch engine, once per cycle after the apply stage
+    function void fetch_step();
+      int unsigned waits[8];
+      int unsigned pick;
+      int unsigned chosen;
+      bit agreed;
+      bit seen;
+      int unsigned index;
+      int unsigned address;
+
+      // beams
+      for (int b = 0; b < 8; b++) begin
+        if (fetch_state[b] == FETCH_BUSY && cycle >= fetch_start[b] + FETCH_CYCLES) begin
+          fetch_state[b] = FETCH_HELD;
+          if (following[b])
+            follow_arrival(b);
+        end
+        waits[b] = fetch_wait(b);
+        case (fetch_state[b])
+          FETCH_NONE: begin
+            if (waits[b] == WAIT_YES)
+              fetch_state[b] = FETCH_WAIT;
+            else if (waits[b] == WAIT_UNSURE)
+              make_vague(b);
+          end
+          FETCH_VAGUE: begin
+            if (waits[b] == WAIT_UNSURE)
+              fetch_ready_by[b] = NEVER;
+            else if (waits[b] == WAIT_NO)
+              fetch_state[b] = FETCH_NONE;
+            else if (fetch_ready_by[b] == NEVER)
+              fetch_ready_by[b] = cycle + REFILL_CYCLES;
+            else if (cycle >= fetch_ready_by[b]) begin
+              fetch_state[b] = FETCH_HELD;
+              following[b] = 0;
+            end
+          end
+          default: begin
+            if (waits[b] == WAIT_UNSURE)
+              make_vague(b);
+            else if (waits[b] == WAIT_NO)
+              fetch_state[b] = FETCH_NONE;
+          end
+        endcase
+
+        // the follow ends at a next segment that is not valid
+        if (following[b] && fetch_state[b] == FETCH_NONE && waits[b] == WAIT_NO && !pending[b] && last_apply[b] != cycle)
+          following[b] = 0;
+
+        // a following beam whose due segment comes in at an unknown cycle
+        if (following[b] && fetch_state[b] == FETCH_VAGUE) begin
+          index = next_index[b];
+          address = schedule_address(b, index, 0);
+          if (segment_due(b, index, follow_epoch[b])
+              || (memory_changing[address] && $signed(follow_epoch[b] - memory_incoming[address]) >= 0)) begin
+            fail($sformatf("%s: bench cannot predict the cycle in which beam %0d's segment %0d, due by the strobe in cycle %0d, comes into its registers",
+                           where(), b, index, follow_strobe[b]));
+            following[b] = 0;
+          end
+        end
+      end
+
+      // the first waiting beam after the one started last, for every beam that may have been started last
+      if (engine_exact && cycle >= engine_free) begin
+        agreed = 1;
+        seen = 0;
+        chosen = 8;
+        for (int last = 0; last < 8; last++) begin
+          if (!engine_last[last])
+            continue;
+          pick = 8;
+          for (int k = 1; k <= 8; k++) begin
+            int unsigned q;
+            q = (last + k) % 8;
+            if (fetch_state[q] == FETCH_VAGUE) begin
+              pick = 9;
+              break;
+            end
+            if (fetch_state[q] == FETCH_WAIT) begin
+              pick = q;
+              break;
+            end
+          end
+          if (seen && pick != chosen)
+            agreed = 0;
+          chosen = pick;
+          seen = 1;
+        end
+        if (!agreed || chosen == 9)
+          engine_exact = 0;
+        else if (chosen < 8) begin
+          if (cycle >= trace_first && cycle <= trace_last)
+            $display("trace %0d: fetch of beam %0d segment %0d", cycle, chosen, next_index[chosen]);
+          fetch_state[chosen] = FETCH_BUSY;
+          fetch_start[chosen] = cycle;
+          engine_free = cycle + FETCH_SPACING;
+          engine_last = 8'h01 << chosen;
+        end
+      end
+
+      // with the order unknown, every waiting beam is vague until none is left
+      if (!engine_exact) begin
+        seen = 0;
+        for (int b = 0; b < 8; b++) begin
+          if (fetch_state[b] == FETCH_WAIT) begin
+            make_vague(b);
+            fetch_ready_by[b] = cycle + REFILL_CYCLES;
+          end
+          if (fetch_state[b] == FETCH_VAGUE)
+            engine_last[b] = 1;
+          if (fetch_state[b] == FETCH_WAIT || fetch_state[b] == FETCH_BUSY || fetch_state[b] == FETCH_VAGUE)
+            seen = 1;
+        end
+        if (!seen) begin
+          engine_exact = 1;
+          engine_free = cycle + 1;
         end
       end
     endfunction

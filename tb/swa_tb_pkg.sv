@@ -34,6 +34,9 @@ package swa_tb_pkg;
   localparam int unsigned PORT_ADVANCES = 19;
   localparam int unsigned BUFFER_SYMBOLS = 510;
   localparam int unsigned STROBE_SPACING = 48;
+  localparam int unsigned FETCH_CYCLES = 7;
+  localparam int unsigned FETCH_SPACING = 4;
+  localparam int unsigned REFILL_CYCLES = 40;
   localparam int unsigned FIFO_WORDS = 8;
 
   // cycles of clk_smp from a request's opening to its register access, at most (3 to cross and 6 to access)
