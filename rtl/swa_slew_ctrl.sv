@@ -38,6 +38,7 @@ module swa_slew_ctrl (
   logic [7:0]  cancel;
   logic [7:0]  hit;
   logic [7:0]  late;
+  logic [7:0]  follow;
   logic [7:0]  hit_q;
   logic [7:0]  valid_here;
   logic [7:0]  prefetched;
@@ -52,6 +53,7 @@ module swa_slew_ctrl (
   logic        fetch_done;
   logic        start;
   logic [2:0]  start_beam;
+  logic [2:0]  last_beam;
 
   // read pipeline
   logic        issued_valid;
@@ -64,10 +66,12 @@ module swa_slew_ctrl (
 
   assign active = beam_enable & ~beam_restart;
 
-  // epoch port
+  // epoch port; count_q holds the count of the last strobe
   always_ff @(posedge clk) begin
     strobe_q <= epoch_strobe;
-    count_q <= epoch_count;
+    if (epoch_strobe) begin
+      count_q <= epoch_count;
+    end
   end
 
   // segment valid bits, where the host's write wins over the clear on apply
@@ -91,16 +95,17 @@ module swa_slew_ctrl (
 
   assign segment_valid = valid_bits;
 
-  // arbitration for the fetch engine, lowest beam first
+  // arbitration for the fetch engine: the first waiting beam after the one
+  // started last, so that no beam waits for more than seven others
   assign fetch_done = fetch_active & ((fetch_word == 2'd3) | cancel[fetch_beam]);
 
   always_comb begin
     start = 1'b0;
     start_beam = '0;
-    for (int b = 7; b >= 0; b--) begin
-      if (candidate[b]) begin
+    for (int i = 8; i >= 1; i--) begin
+      if (candidate[3'(last_beam + 3'(i))]) begin
         start = 1'b1;
-        start_beam = 3'(b);
+        start_beam = 3'(last_beam + 3'(i));
       end
     end
     if (fetch_active & ~fetch_done) begin
@@ -117,6 +122,14 @@ module swa_slew_ctrl (
     end else if (fetch_active & ~fetch_done) begin
       read_next_enable = 1'b1;
       read_next_address = {fetch_beam, fetch_index, fetch_word + 2'd1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_beam <= 3'd7;
+    end else if (start) begin
+      last_beam <= start_beam;
     end
   end
 
@@ -157,13 +170,16 @@ module swa_slew_ctrl (
     data_q <= read_data;
   end
 
-  // epoch compare and late refill
+  // epoch compare and late refill. At a strobe every beam that takes a
+  // segment or cannot yet tell (late) follows the strobe: each segment it
+  // prefetches afterwards is compared with the strobe's count as soon as it
+  // is in its registers, until one is found not yet due.
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_q <= '0;
       refill_late <= 1'b0;
     end else begin
-      hit_q <= strobe_q ? hit : 8'd0;
+      hit_q <= strobe_q ? hit : hit & follow;
       refill_late <= strobe_q & (late != 8'd0);
     end
   end
@@ -177,14 +193,17 @@ module swa_slew_ctrl (
     logic [22:0] rate;
     logic        host_hit;
     logic        store;
+    logic        valid_next;
 
     assign valid_here[b] = valid_bits[{3'(b), index_q}];
+    assign valid_next = valid_bits[{3'(b), index_q + 3'd1}];
     assign host_hit = host_write & (host_address[7:5] == 3'(b)) & (host_address[4:2] == index_q);
     assign applied[b] = pipe_enable & apply_fire & (apply_beam == 3'(b)) & (state == PENDING);
     assign cancel[b] = ~active[b] | (host_hit & ((state == FETCHING) | (state == PREFETCHED)));
     assign candidate[b] = active[b] & (state == NEEDED) & valid_here[b] & ~host_hit;
     assign hit[b] = active[b] & (state == PREFETCHED) & ((count_q - start_epoch) < 32'h8000_0000);
-    assign late[b] = active[b] & ((state == FETCHING) | ((state == NEEDED) & valid_here[b]));
+    assign late[b] = active[b] & ((state == FETCHING) | ((state == NEEDED) & valid_here[b]) |
+                                  ((state == PENDING) & valid_next));
     assign store = data_valid & (data_beam == 3'(b)) & ~cancel[b] & (state == FETCHING);
 
     always_ff @(posedge clk) begin
@@ -205,6 +224,18 @@ module swa_slew_ctrl (
         state <= PREFETCHED;
       end else if (hit_q[b] & (state == PREFETCHED)) begin
         state <= PENDING;
+      end
+    end
+
+    // follow[b] ends at a compare that finds the segment not yet due, or
+    // when the beam waits for a segment that is not valid
+    always_ff @(posedge clk) begin
+      if (rst | beam_restart[b] | ~active[b]) begin
+        follow[b] <= 1'b0;
+      end else if (strobe_q) begin
+        follow[b] <= late[b] | hit[b];
+      end else if (((state == PREFETCHED) & ~hit[b]) | ((state == NEEDED) & ~valid_here[b])) begin
+        follow[b] <= 1'b0;
       end
     end
 
