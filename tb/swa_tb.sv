@@ -1356,6 +1356,80 @@ module swa_tb;
     return f;
   endfunction
 
+  // each case holds the pipeline off after the first strobe, so that the beam applies and then waits alone for its
+  // next fetch, and strobes again in the cycle before that segment comes in, where a fetch one cycle late sets
+  // REFILL_LATE. A case marked in beside also gives the neighbour beam a segment due at the first strobe.
+  task automatic fetch_turns(int unsigned order[9], logic [8:0] beside);
+    logic [31:0] first;
+    logic [7:0] after;
+    longint at;
+    longint fetch_at;
+    int unsigned beam;
+    int unsigned neighbour;
+    int unsigned idle;
+    int unsigned holding;
+    int unsigned pending;
+    bit met[8];
+    string distances;
+
+    // segments in the order of the cases
+    first = epoch_now + 1;
+    for (int i = 0; i < 9; i++) begin
+      program_next(8'h01 << order[i], first + 2 * i);
+      program_next(8'h01 << order[i], first + 2 * i + 1);
+      if (beside[i])
+        program_next(8'h01 << (order[i] ^ 1), first + 2 * i);
+    end
+    ring.write(REG_STATUS, 32'h4);
+    settle();
+
+    idle = 0;
+    holding = 0;
+    pending = 0;
+    for (int d = 0; d < 8; d++)
+      met[d] = 0;
+    for (int i = 0; i < 9; i++) begin
+      beam = order[i];
+      neighbour = beam ^ 1;
+      at = phase_cycle(board.cycle + 8, beam);
+      chan.strobe(at, first + 2 * i);
+      chan.holdoff(at + 1, 40);
+      while (board.fetch_start[beam] <= at && board.cycle < at + 100)
+        chan.wait_cycles(1);
+      fetch_at = board.fetch_start[beam];
+      check(fetch_at > at, $sformatf("bench: beam %0d was not fetched after the strobe in cycle %0d", beam, at));
+      check(fetch_at + 6 >= at + STROBE_SPACING,
+            $sformatf("bench: beam %0d fetched in cycle %0d, too soon after the strobe in cycle %0d", beam, fetch_at, at));
+
+      // distance from the beam started last, and the neighbour's state
+      after = board.fetch_after[beam];
+      if ($countones(after) == 1)
+        met[(beam + 8 - $clog2(after)) % 8] = 1;
+      if (board.pending[neighbour])
+        pending++;
+      else if (board.fetch_state[neighbour] == FETCH_HELD)
+        holding++;
+      else
+        idle++;
+
+      chan.strobe(fetch_at + 6, first + 2 * i + 1);
+      epoch_now = first + 2 * i + 1;
+      chan.wait_until(fetch_at + 30);
+      expect_register(REG_STATUS, 32'h1 << STATUS_REFILL_LATE, 32'h0,
+                      $sformatf("cycle %0d: beam %0d fetched alone", fetch_at, beam));
+      settle();
+    end
+
+    distances = "";
+    for (int d = 0; d < 8; d++) begin
+      check(met[d], $sformatf("bench: no beam was fetched alone at distance %0d from the beam started last", d));
+      if (met[d])
+        distances = {distances, $sformatf(" %0d", d)};
+    end
+    note($sformatf("beams fetched alone at distances%s from the beam started last, the neighbour idle in %0d cases, holding a segment in %0d and pending in %0d",
+                   distances, idle, holding, pending));
+  endtask
+
   // segment rules (rewrite, torn write, wrap, spacing, pending write, memory collision)
   task automatic test_segments();
     swa_segment_t segment;
@@ -1541,6 +1615,10 @@ module swa_tb;
         chan.wait_cycles(60);
       end
     end
+
+    // each beam fetched alone at each distance from the beam started last
+    fetch_turns('{7, 7, 0, 2, 5, 1, 6, 4, 3}, 9'b0);
+    fetch_turns('{1, 1, 2, 4, 7, 6, 3, 7, 5}, 9'b111000010);
 
     // a strobe in the first cycle after rst_smp_n
     pulse_reset(1, 0, 0);
