@@ -590,7 +590,7 @@ set output_root [add_branch output_registers $mux_net $output_clock_pins \
 global_connect
 detailed_placement
 delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
-  [expr {$register_mean - $output_clock_lead_ns}]
+  [expr {min($register_mean - $output_clock_lead_ns, $output_clock_latest_ns)}]
 
 # the first buffer of a tree, on its mux's net
 proc tree_first_buffer {mux_net} {
@@ -674,7 +674,12 @@ foreach branch $gate_branches {
   if {$gated_mean < $target} {
     delay_branch $name $root [gated_sinks $gate_clocks] $target $gate_branch_tolerance_ns
   } elseif {$clock eq "clk_smp"} {
-    utl::error FLW 47 [format "%s comes %.3f ns after the registers of the main tree" $name [expr {$gated_mean - $target}]]
+    set late [expr {$gated_mean - $target}]
+    if {$late > $gate_branch_tolerance_ns} {
+      utl::error FLW 47 [format "%s comes %.3f ns after the registers of the main tree" $name $late]
+    }
+    puts [format "%s comes %.3f ns after the registers of the main tree with no stage, within %.2f ns" \
+      $name $late $gate_branch_tolerance_ns]
   } elseif {$gated_mean - $target > $delay_tolerance_ns} {
     set mux [$block findInst [dict get $clock_muxes $clock]]
     set tree_mux_net [[$mux findITerm X] getNet]
@@ -718,7 +723,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   delay_branch write_clock $write_root [branch_sinks $write_clock_pins] [expr {$register_mean - $write_clock_lead_ns}]
   delay_branch output_registers $output_root [branch_sinks $output_clock_pins] \
-    [expr {$register_mean - $output_clock_lead_ns}]
+    [expr {min($register_mean - $output_clock_lead_ns, $output_clock_latest_ns)}]
 }
 set_dont_touch [$output_root getName]
 

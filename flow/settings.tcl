@@ -68,7 +68,9 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # clock trees
 set tree_max_skew 0.3
-set tree_cluster_size 32
+# Leaves of at most 24 registers: with 32 the tree builder drove about 30 from each leaf buffer and
+# built the sample tree a level deeper, 0.27 ns later at ss, on the same placement.
+set tree_cluster_size 24
 # widest spread of the registers behind one leaf buffer, as half the perimeter of their box: with
 # the strong buffers the tree builder gave one leaf three registers 700 um apart, a reset
 # synchronizer at the east edge and two output controls, with 168 ps of slew at tt
@@ -102,11 +104,14 @@ set sample_clock_mux u_clk_mux_smp.u_mux
 set clock_muxes {clk_smp u_clk_mux_smp.u_mux clk_ing u_clk_mux_ing.u_mux clk_ring u_clk_mux_ring.u_mux}
 set free_memory_clocks {gen_beam*.u_beam_mem.u_sram/clk0 u_sched_mem.u_sram/clk0}
 set free_memory_clock_count 9
-# The lead was 0.24 ns in version 1.2 and 0.21 ns up to version 1.4, where the outputs' shift hold
-# at ff read -0.027 ns against the mean arrival that the port budgets count from. Their setup at ss
-# follows the output registers' own arrival, and version 1.5's sample tree is a level deeper and
-# about 0.08 ns later, so each 0.01 ns less lead costs about 0.012 ns of it.
-set output_clock_lead_ns 0.18
+# The outputs' shift hold counts from the mean arrival that the port budgets count from, and their
+# setup at ss from the clock's source, so each 0.01 ns of lead costs about 0.004 ns of that hold at
+# ff and gives about 0.012 ns of setup at ss.
+set output_clock_lead_ns 0.11
+# The output registers' setup at ss counts from the clock's source, so they are aimed no later than
+# this on the clock stage's estimate, whatever the main tree's mean, for their budget of 3.05 ns at
+# sign-off (specification, Budgets).
+set output_clock_latest_ns 3.02
 # The scan clock's branches to the ingress and ring muxes lose buffers that lie on them alone until
 # those trees' mean arrival in shift meets the sample tree's (flow/scan_balance.tcl). A removal keeps
 # the slew at the pins of the net it lengthens within this figure at ss, and must gain this much of

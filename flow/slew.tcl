@@ -22,6 +22,7 @@ set split_buffer_cell sky130_fd_sc_hd__buf_8
 set split_group_um 50
 set grid_pitch 5.0
 set slew_clock_wire_tolerance_um 10.0
+set slew_rounds 3
 
 proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -242,91 +243,100 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
-begin_net_edits
-dict for {name entry} $mend {
-  lassign $entry load slew
-  set net [$block findNet $name]
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    utl::error FLW 82 "net $name to [[$load getInst] getName] has no cell driver"
-  }
-  set driver_inst [$driver getInst]
-  set load_point [pin_point $load]
-  set driver_point [pin_point $driver]
+# A new buffer and its routes can push a neighbouring net over the guard, so the nets still over
+# it are mended again, for a few rounds.
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  remove_fillers
+  begin_net_edits
+  dict for {name entry} $mend {
+    lassign $entry load slew
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      utl::error FLW 82 "net $name to [[$load getInst] getName] has no cell driver"
+    }
+    set driver_inst [$driver getInst]
+    set load_point [pin_point $load]
+    set driver_point [pin_point $driver]
 
-  # A repair buffer that the legalizer moved far from both neighbours is taken out, so its driver
-  # feeds the load straight; wire then runs out to it and back.
-  set input_net ""
-  if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$driver_inst getMaster] getName]]} {
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input_net [$iterm getNet]
+    # A repair buffer that the legalizer moved far from both neighbours is taken out, so its driver
+    # feeds the load straight; wire then runs out to it and back.
+    set input_net ""
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$driver_inst getMaster] getName]]} {
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input_net [$iterm getNet]
+        }
       }
     }
-  }
-  # On a net of several loads, the worst load and those near it get the buffer below.
-  if {[llength [net_loads $net]] == 1 && $input_net ne "" && [llength [net_loads $input_net]] == 1
-      && [net_driver $input_net] ne "" && ![$driver_inst isDoNotTouch]} {
-    set source_point [pin_point [net_driver $input_net]]
-    set through [expr {[path_length $source_point $driver_point] + [path_length $driver_point $load_point]}]
-    set direct [path_length $source_point $load_point]
-    if {$direct < 0.5 * $through} {
-      puts [format "slew ECO: %s %.4f ns, %s at (%.1f %.1f) removed, %.0f um of wire become %.0f" \
-        [[$load getInst] getName]/[[$load getMTerm] getName] $slew [$driver_inst getName] {*}$driver_point $through $direct]
-      remove_buffers [get_cells [$driver_inst getName]]
+    # On a net of several loads, the worst load and those near it get the buffer below.
+    if {[llength [net_loads $net]] == 1 && $input_net ne "" && [llength [net_loads $input_net]] == 1
+        && [net_driver $input_net] ne "" && ![$driver_inst isDoNotTouch]} {
+      set source_point [pin_point [net_driver $input_net]]
+      set through [expr {[path_length $source_point $driver_point] + [path_length $driver_point $load_point]}]
+      set direct [path_length $source_point $load_point]
+      if {$direct < 0.5 * $through} {
+        puts [format "slew ECO: %s %.4f ns, %s at (%.1f %.1f) removed, %.0f um of wire become %.0f" \
+          [[$load getInst] getName]/[[$load getMTerm] getName] $slew [$driver_inst getName] {*}$driver_point $through $direct]
+        remove_buffers [get_cells [$driver_inst getName]]
+        continue
+      }
+    }
+
+    # else a new buffer at the row point that best halves the route
+    set length [path_length $driver_point $load_point]
+    lassign [halfway_site $driver_point $load_point] x y longer
+    # A route along the schedule memory's side, where no rows lie, has no middle to split at, so a
+    # weaker buffer driving it takes the split buffer's size instead.
+    if {$longer > 0.75 * $length} {
+      if {![regexp {__(buf|clkbuf)_([0-9]+)$} [[$driver_inst getMaster] getName] -> - size]
+          || $size >= [regsub {.*_} $split_buffer_cell {}] || [$driver_inst isDoNotTouch]} {
+        utl::error FLW 83 "net $name: no row lies near the middle of its $length um route"
+      }
+      puts [format "slew ECO: %s %.4f ns, route %.0f um with no row near its middle, %s from %s to %s" \
+        [[$load getInst] getName]/[[$load getMTerm] getName] $slew $length [$driver_inst getName] \
+        [[$driver_inst getMaster] getName] $split_buffer_cell]
+      replace_cell [get_cells [$driver_inst getName]] $split_buffer_cell
       continue
     }
+    # The loads near the worst one share its buffer, such as a gate and its antenna diode. A clock
+    # gate is kept as built, which also bars a buffer ahead of its enables, so it is freed for the
+    # insertion alone.
+    set group {}
+    foreach iterm [net_loads $net] {
+      lassign [pin_point $iterm] load_x load_y
+      if {abs($load_x - [lindex $load_point 0]) + abs($load_y - [lindex $load_point 1]) <= $split_group_um} {
+        lappend group $iterm
+      }
+    }
+    set kept [lmap iterm $group {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
+    foreach inst $kept {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+    set buffer [insert_buffer -buffer_cell $split_buffer_cell -load_pins [lmap iterm $group {pin_of $iterm}] \
+      -location [list $x $y] -buffer_name slew_split -net_name slew_split]
+    foreach inst $kept {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    puts [format "slew ECO: %s %.4f ns, %s from %s at (%.1f %.1f), route %.0f um split at (%.1f %.1f), longer part %.0f um" \
+      [[$load getInst] getName]/[[$load getMTerm] getName] $slew [get_full_name $buffer] [$driver_inst getName] \
+      {*}$driver_point $length $x $y $longer]
   }
+  route_net_edits $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    $min_routing_layer $max_routing_layer
 
-  # else a new buffer at the row point that best halves the route
-  set length [path_length $driver_point $load_point]
-  lassign [halfway_site $driver_point $load_point] x y longer
-  # A route along the schedule memory's side, where no rows lie, has no middle to split at, so a
-  # weaker buffer driving it takes the split buffer's size instead.
-  if {$longer > 0.75 * $length} {
-    if {![regexp {__(buf|clkbuf)_([0-9]+)$} [[$driver_inst getMaster] getName] -> - size]
-        || $size >= [regsub {.*_} $split_buffer_cell {}] || [$driver_inst isDoNotTouch]} {
-      utl::error FLW 83 "net $name: no row lies near the middle of its $length um route"
-    }
-    puts [format "slew ECO: %s %.4f ns, route %.0f um with no row near its middle, %s from %s to %s" \
-      [[$load getInst] getName]/[[$load getMTerm] getName] $slew $length [$driver_inst getName] \
-      [[$driver_inst getMaster] getName] $split_buffer_cell]
-    replace_cell [get_cells [$driver_inst getName]] $split_buffer_cell
-    continue
+  filler_placement $fill_cells
+  global_connect
+  read_extracted $results
+  set mend [pins_over [expr {$slew_guard * $slew_limit}]]
+  if {[dict size $mend] == 0} {
+    break
   }
-  # The loads near the worst one share its buffer, such as a gate and its antenna diode. A clock
-  # gate is kept as built, which also bars a buffer ahead of its enables, so it is freed for the
-  # insertion alone.
-  set group {}
-  foreach iterm [net_loads $net] {
-    lassign [pin_point $iterm] load_x load_y
-    if {abs($load_x - [lindex $load_point 0]) + abs($load_y - [lindex $load_point 1]) <= $split_group_um} {
-      lappend group $iterm
-    }
-  }
-  set kept [lmap iterm $group {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
-  foreach inst $kept {
-    unset_dont_touch [get_cells [$inst getName]]
-  }
-  set buffer [insert_buffer -buffer_cell $split_buffer_cell -load_pins [lmap iterm $group {pin_of $iterm}] \
-    -location [list $x $y] -buffer_name slew_split -net_name slew_split]
-  foreach inst $kept {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-  puts [format "slew ECO: %s %.4f ns, %s from %s at (%.1f %.1f), route %.0f um split at (%.1f %.1f), longer part %.0f um" \
-    [[$load getInst] getName]/[[$load getMTerm] getName] $slew [get_full_name $buffer] [$driver_inst getName] \
-    {*}$driver_point $length $x $y $longer]
+  puts "slew ECO: round $round leaves [dict size $mend] nets over the guard: [dict keys $mend]"
 }
-route_net_edits $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-  $min_routing_layer $max_routing_layer
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
-
-filler_placement $fill_cells
-global_connect
-read_extracted $results
 
 # the clock nets keep their wires
 # The router can move a clock wire aside for a new buffer's pins. A clock net that changes by a few
@@ -357,9 +367,8 @@ puts "slew ECO: [dict size $clocks_before] clock nets kept their wires within $s
 # This extraction reads low on long nets, so the sign-off's parasitics decide; a pin still over
 # the guard here stops the flow.
 report_slew_bands $slew_limit
-set left [pins_over [expr {$slew_guard * $slew_limit}]]
-if {[dict size $left] > 0} {
-  utl::error FLW 86 "[dict size $left] nets keep a pin over the guard after the slew ECO: [dict keys $left]"
+if {[dict size $mend] > 0} {
+  utl::error FLW 86 "[dict size $mend] nets keep a pin over the guard after $slew_rounds rounds of the slew ECO: [dict keys $mend]"
 }
 check_routes $results/route_drc.rpt
 set antennas [check_antennas -report_file $results/antenna.rpt]
