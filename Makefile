@@ -277,12 +277,15 @@ DRY_RUN_DIR := $(BUILD_DIR)/eco_dry_run
 DRY_RUN_CHANGES := eco/status_bits/changes.tsv
 DRY_RUN_NAMES := eco/status_bits/names_1.5.tsv
 DRY_RUN_REACH := 1:60,2:250,4:450,clock:40,net:55
+# 12 starts and 4,000 moves left two connections 2 um beyond reach on a layout where 48 and 16,000
+# found a choice within reach at a lower cost
+DRY_RUN_SEARCH := --starts 48 --anneal 16000
 
 .PHONY: eco-dry-run
 eco-dry-run: $(FINAL_DIR)/$(DESIGN_NAME).def $(DRY_RUN_CHANGES) $(DRY_RUN_NAMES) flow/eco_choose.py
 	@mkdir -p $(DRY_RUN_DIR)
 	python3 flow/eco_choose.py --def $< --changes $(DRY_RUN_CHANGES) --rename $(DRY_RUN_NAMES) \
-	  --reach-um $(DRY_RUN_REACH) --strict-reach --starts 12 --anneal 4000 --out $(DRY_RUN_DIR)/spare_choice.tsv \
+	  --reach-um $(DRY_RUN_REACH) --strict-reach $(DRY_RUN_SEARCH) --out $(DRY_RUN_DIR)/spare_choice.tsv \
 	  > $(DRY_RUN_DIR)/choose.log 2>&1 || { grep -E 'beyond|eco choose: [^r]' $(DRY_RUN_DIR)/choose.log | tail -20; exit 1; }
 	@grep -E '^eco choose: .*(names taken|spares chosen)' $(DRY_RUN_DIR)/choose.log
 	@mkdir -p $(REPORT_DIR) && cp $(DRY_RUN_DIR)/choose.log $(REPORT_DIR)/eco_dry_run.txt
