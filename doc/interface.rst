@@ -183,12 +183,12 @@ A word is transferred in every cycle of ``clk_ing`` in which ``ing_valid`` and `
 
 Every accepted word for an enabled beam reaches that beam's buffer. The buffer holds 510 symbols. A word for an enabled beam is taken when the beam's accepted symbols less its consumed symbols are at most 508. Otherwise the word waits at the head of the FIFO, so ingress stalls until the beam's reader makes room, and the beam's bit in ``OVERFLOW`` is set in every cycle in which it waits. A word for a disabled beam, or for a beam whose restart has not yet reached the state loop, is discarded and sets the beam's bit in ``DISCARD``. Besides the eight words of the FIFO, one head word is held on the ``clk_smp`` side. Note that a full beam therefore holds back the words of every beam behind it.
 
-The writer numbers the symbols of each beam from 0, starting at the beam's enable. At most one word per cycle of ``clk_smp`` is taken from the FIFO, and two words in a row for the same beam take two cycles.
+The writer numbers the symbols of each beam from 0, starting at the beam's enable. At most one word per cycle of ``clk_smp`` is taken from the FIFO. A word for the beam of the word taken in the cycle before waits one cycle, so one beam's words are taken at most every other cycle. A word counts as written 7 to 9 cycles of ``clk_smp`` after its transfer when no word is ahead of it in the FIFO. The writer's time for the words ahead adds to this.
 
 Channelizer output
 ------------------
 
-The port shows one slot per cycle in which the sample pipeline has advanced, the beams in the order 0, 1, ..., 7, 0, and so on. A slot of a running beam carries its sample with ``chn_valid`` high. A slot of a disabled or priming beam, and every cycle without a slot, has ``chn_valid``, ``chn_sample`` and ``chn_beam`` low. The outputs are driven from registers next to the pins.
+The port shows one slot per cycle in which the sample pipeline has advanced, the beams in the order 0, 1, ..., 7, 0, and so on. A slot of a running beam carries its sample with ``chn_valid`` high. A slot of a disabled or priming beam, and every cycle without a slot, has ``chn_valid``, ``chn_sample`` and ``chn_beam`` low. The outputs are driven from registers next to the pins. The beam of the first slot after ``rst_smp_n`` is free; ``chn_slot`` aligns the slots.
 
 The sample pipeline advances at the end of every cycle except these:
 
@@ -196,7 +196,7 @@ The sample pipeline advances at the end of every cycle except these:
 - A realignment stop (below).
 - Cycles in which ``rst_smp_n`` is being synchronized or is low. The synchronized reset opens every gate.
 
-``chn_slot`` high in cycle n asks for a slot of beam 0 in cycle n + 8m, the channelizer's slot grid. The block stops the pipeline for ``k = (N - 1 - C) mod 8`` cycles from cycle n + 2 on, where N is the beam of the next slot that the port will show after cycle n, and C counts the stops at the ends of cycles n and later that are already decided in cycle n: a stop at the end of cycle n itself, the hold-off register, the stop counter and a realignment decided in cycle n - 1. A hold-off at the pin in cycle n or later is not counted. Without other stops, k is the beam shown in cycle n, and the port shows beam 0 in cycle n + 8 (n + 16 when k is 7). If k is not zero, ``STATUS.SLOT_REALIGN`` is set. A strobe that finds the port aligned gives k = 0, and so does a strobe inside the stops of a realignment that will align it. A hold-off that comes after the strobe moves the slots again, and the next strobe realigns them. Every sample still leaves once and in order.
+``chn_slot`` high in cycle n asks for a slot of beam 0 in cycle n + 8m, the channelizer's slot grid. The block stops the pipeline for ``k = (N - 1 - C) mod 8`` cycles from cycle n + 2 on, where N is the beam of the next slot that the port will show after cycle n, and C counts the stops at the ends of cycles n and later that are already decided in cycle n: a stop at the end of cycle n itself, the hold-off register, the stop counter and a realignment decided in cycle n - 1. A hold-off at the pin in cycle n or later is not counted. Without other stops, k is the beam shown in cycle n, and the port shows beam 0 in cycle n + 8 (n + 16 when k is 6 or 7). If k is not zero, ``STATUS.SLOT_REALIGN`` is set. A strobe that finds the port aligned gives k = 0, and so does a strobe inside the stops of a realignment that will align it. A hold-off that comes after the strobe moves the slots again, and the next strobe realigns them. Every sample still leaves once and in order.
 
 Epoch and segments
 ------------------
@@ -235,21 +235,23 @@ Each stopped cycle after cycle 2 adds one cycle to these figures, so latency cou
 
 The slew controller reads each beam's next segment from the schedule memory into registers, four words per beam, and fetches the following segment once a beam has applied one. A beam waits for its fetch in each cycle in which it is enabled and out of restart, holds no segment (from the cycle after its apply), its next segment's valid bit is set and no ring write to that segment lands. The fetch engine reads one word in each cycle and can start a segment in the cycle in which it reads the last word of the one before, so it starts at most one segment every four cycles. Among the beams waiting in a cycle it starts the first one after the beam that it started last, counting from 0 to 7 and round again (beam 0 first after ``rst_smp_n``), so no beam waits for more than seven fetches. A segment whose fetch starts in cycle f is in the beam's registers from cycle f + 7. Refilling all eight beams takes at most 40 cycles, so strobes must be at least 48 cycles apart.
 
+A beam follows a strobe when the strobe gives it a pending apply or finds it unable to take one yet: in cycle 1 its next segment is valid but not in its registers, or its previous segment is still pending and the one after it is valid. A strobe that finds a beam unable to take its segment sets ``STATUS.REFILL_LATE`` one cycle later. Each segment that a following beam gets into its registers after the strobe is compared with that strobe's ``epoch_count`` in the first cycle in which the segment is in the registers, cycle p. If its start has come, the segment gets a pending apply, visible to the state loop from cycle p + 2 and applied as above, in the beam's first pass through the apply stage in an advancing cycle from then on. The beam follows the strobe until such a compare finds a start that has not come, until its next segment is not valid, or until cycle 1 of the next strobe, which takes its place. A segment that comes in in cycle 0 of the next strobe is thus still compared with the count of the strobe before. A segment that comes into the registers late therefore applies as soon as it is in, and so does every later segment whose start has come, so the schedule catches up after any hold-off: each strobe that a beam cannot take sets ``REFILL_LATE``, and once the refills keep up, each segment is in force from the strobe of its start epoch. A beam that does not follow a strobe compares a segment that comes in later at the next strobe.
+
 Priming and start
 -----------------
 
-A beam is priming from its enable until its first segment applies. Its pointer is held and no underflow is counted, and its slots carry ``chn_valid`` low. The writer fills the buffer meanwhile, so the host enables the beam ahead of the first segment's start epoch by at least as long as the wanted fill.
+A beam is priming from its enable until its first segment applies. Its pointer is held and no underflow is counted, and its slots carry ``chn_valid`` low. The writer fills the buffer meanwhile, so the host enables the beam ahead of the first segment's start epoch by at least as long as the wanted fill, and by less than a full buffer, because a full priming beam holds back the words of every other beam.
 
 At the first apply the beam starts reading at symbol 0 with an initial delay equal to the segment's target delay ``T`` (in symbols), so symbol 0 is interpolated ``T + N_TAPS/2`` passes after the apply. The position before symbol 0 reads as zero. Both gateways thus transmit the same symbol at the same epoch, whatever their framers' timing, as long as enough symbols are buffered. If fewer than ``N_TAPS`` symbols have been written when the beam starts, it starts anyway and ``START_SHORT`` is set for it. The count is the writer's count as the state loop sees it in the apply stage of the starting pass.
 
 A beam whose pointer needs a symbol that has not been written underflows: its position, delay and window are held for that pass, the sample is computed again from the unchanged window and mu with the advanced phase, the beam's underflow count is incremented and its bit in ``UNDERFLOW`` is set. A segment applied in that pass, or a start, stays in force.
 
-Once per pass the state loop compares the beam's fill, ``written - consumed`` as it stands before the pass's reads, with the marks. A fill below the low mark sets ``NEAR_EMPTY`` for a running beam, and a fill above the high mark sets ``NEAR_FULL`` for any enabled beam. Both compares are strict.
+Once per pass the state loop compares the beam's fill, ``written - consumed`` as it stands before the pass's reads, with the marks. A fill below the low mark sets ``NEAR_EMPTY`` for a running beam, and a fill above the high mark sets ``NEAR_FULL`` for any enabled beam. Both compares are strict. A pass sets its flags and counts its underflow at the end of the third advancing cycle after its apply stage.
 
 Reset
 -----
 
-Each domain has its own reset, asynchronous at the pin and sampled by a two-flop synchronizer in its own clock, so that both its assertion and its release reach the logic two to three cycles after the pin. A reset of one side of the ingress FIFO or of the ring crossing reaches the other side through a further synchronizer in that side's clock. Until the reset reaches a port's logic, the port works as before. ``chn_valid`` can stay high for two more edges of ``clk_smp`` after ``rst_smp_n`` falls. After ``rst_smp_n`` falls, ``ing_ready`` can still be high at the first six edges of ``clk_ing``, and a word accepted then is lost with the rest of the FIFO, because the read side is already in reset. The framer shares ``rst_ing_n`` and offers no word while it is low. ``ing_ready`` can still be high at the first two edges of ``clk_ing`` after ``rst_ing_n`` falls, and a word that is offered anyway at those edges either reaches its beam, when the read side takes it before its own reset arrives, or is lost, depending on the phase of the clocks. ``chn_holdoff`` and ``chn_slot`` are sampled in every cycle, in reset too, so a hold-off in the last cycles of a reset stops the pipeline after the release. The minimum length at the pin is 200 ns for every reset, which is 16 cycles of ``clk_smp``, 13 cycles of ``clk_ing`` and 4 cycles of ``clk_ring``. All three clocks must run during a reset.
+Each domain has its own reset, asynchronous at the pin and sampled by a two-flop synchronizer in its own clock, so that both its assertion and its release reach the logic two to three cycles after the pin. A reset of one side of the ingress FIFO or of the ring crossing reaches the other side through a further synchronizer in that side's clock. Until the reset reaches a port's logic, the port works as before. ``chn_valid`` can stay high for two more edges of ``clk_smp`` after ``rst_smp_n`` falls. After ``rst_smp_n`` falls, ``ing_ready`` can still be high at the first six edges of ``clk_ing``, and a word accepted then is lost with the rest of the FIFO, because the read side is already in reset. The framer shares ``rst_ing_n`` and offers no word while it is low. ``ing_ready`` can still be high at the first two edges of ``clk_ing`` after ``rst_ing_n`` falls, and a word that is offered anyway at those edges either reaches its beam, when the read side takes it before its own reset arrives, or is lost, depending on the phase of the clocks. ``chn_holdoff`` and ``chn_slot`` are sampled in every cycle, in reset too, so a hold-off in the last cycles of a reset stops the pipeline after the release. The minimum length at the pin is 200 ns for every reset, which is 15 cycles of ``clk_smp``, 12.5 cycles of ``clk_ing`` and 4 cycles of ``clk_ring``. All three clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +263,13 @@ Each domain has its own reset, asynchronous at the pin and sampled by a two-flop
      - registers (every beam disabled, marks at their defaults, status and counts zero), segment valid bits, next-segment registers, beam states, writer counts, both sides of the ingress FIFO, both sides of the ring crossing
      - schedule memory contents, beam memory contents
    * - ``rst_ing_n``
-     - both sides of the ingress FIFO, so words in the FIFO are lost
-     - everything in the sample and ring domains
+     - both sides of the ingress FIFO and its head word, so words not yet written are lost
+     - everything else in the sample domain, and the ring domain
    * - ``rst_ring_n``
      - ring node, both sides of the ring crossing; an open request is dropped
      - registers and everything in the sample and ingress domains
 
-While any part behind a port is in reset, that port accepts nothing: ``ing_ready`` is low, ``chn_valid`` is low, and ring frames pass unchanged and are not served. A reset ends for a port when the port's own logic leaves it, which is later than the pin because of the synchronizers and the echo through the other clock: ``ing_ready`` can rise 7 to 9 cycles of ``clk_ing`` after ``rst_ing_n`` or ``rst_smp_n`` rises, and the ring node serves again 8 cycles of ``clk_ring`` after ``rst_smp_n`` rises and 10 after ``rst_ring_n`` rises. ``rst_smp_n`` reaches the write side of the FIFO two or three cycles of ``clk_ing`` after the read side, and a word accepted in that gap is lost with the rest of the FIFO. At power-up all three resets must be asserted together.
+While any part behind a port is in reset, that port accepts nothing: ``ing_ready`` is low, ``chn_valid`` is low, and ring frames pass unchanged and are not served. A reset ends for a port when the port's own logic leaves it, which is later than the pin because of the synchronizers and the echo through the other clock: ``ing_ready`` can rise 7 to 9 cycles of ``clk_ing`` after ``rst_ing_n`` rises and 4 to 6 after ``rst_smp_n`` rises, and the ring node serves again 7 or 8 cycles of ``clk_ring`` after ``rst_smp_n`` rises, by the clocks' phases, and 10 after ``rst_ring_n`` rises. ``rst_smp_n`` reaches the write side of the FIFO two or three cycles of ``clk_ing`` after the read side, and a word accepted in that gap is lost with the rest of the FIFO. At power-up all three resets must be asserted together.
 
 Control ring
 ------------
@@ -385,7 +387,7 @@ Registers are 32 bits wide and addressed by word. Reserved bits and unused addre
      - 0
      - bits 2:0, index of beam b's next segment
 
-Writing 1 to an ``ENABLE`` bit that was 0 restarts the beam: it counts as disabled until its next pass through the state loop's apply stage, and then primes at segment index 0 with its symbol count and buffer empty. Symbol numbering starts when the restart ends. Writing 0 stops the beam at once. Disabling or restarting drops the beam's pending apply and its prefetched segment. A beam's ``FILL`` counts from its enable. The live near-empty and near-full states are not readable, only their sticky bits. A sticky bit whose event comes in the same cycle as its clearing write stays set, and an ``UNDERFLOW_COUNT`` write that meets an underflow leaves the count at 1.
+Writing 1 to an ``ENABLE`` bit that was 0 restarts the beam: it counts as disabled until its next pass through the state loop's apply stage, and then primes at segment index 0 with its symbol count and buffer empty. Symbol numbering starts when the restart ends. Writing 0 stops the beam at once. Samples that the beam issued before the write still leave, with ``chn_valid`` high. Disabling or restarting drops the beam's pending apply and its prefetched segment. A beam's ``FILL`` counts from its enable. The live near-empty and near-full states are not readable, only their sticky bits. A sticky bit whose event comes in the same cycle as its clearing write stays set, and an ``UNDERFLOW_COUNT`` write that meets an underflow leaves the count at 1.
 
 ``STATUS.BEAM_FLAGS`` (metal revision 1.4.1 and version 1.5) is read-only and reads 1 while any bit of ``OVERFLOW`` or ``UNDERFLOW`` is set. It follows those bits: it reads 0 again once both registers are cleared, and a write to it is ignored. One read of ``STATUS``, a ring round trip of at most 320 ns, thus tells the host whether the per-beam registers need a read. ``STATUS.HOLD_OFF`` (metal revision 1.4.1 and version 1.5) is w1c. It is set in each cycle in which the channelizer's hold-off, as registered at the pin, is high, so a hold-off at ``chn_holdoff`` in cycle n sets it at the end of cycle n + 1 and it reads 1 from cycle n + 2. It follows the w1c rules above: a hold-off in the cycle of its clearing write leaves it set, and ``rst_smp_n`` clears it. In versions 1.0 to 1.4, bits 3 and 4 read 0.
 

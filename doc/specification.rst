@@ -406,7 +406,7 @@ What the sign-off's checks prove of the gates:
 Sizing for power
 ~~~~~~~~~~~~~~~~
 
-From version 1.3 the route stage recovers power and area after its setup repair, on the global routes (``flow/recover.tcl``). A cell whose own worst setup path at ss keeps 0.1 ns beyond the 0.2 ns margin steps down one drive strength, and it goes back if that path then falls under the margin. Each cell is judged by its own slack, so the channelizer outputs, whose slack the clock tree sets, hold back no other path. Outputs stay under 0.3 ns of estimated slew, and the drivers of memory pins, of ports and of nets spread over 150 um keep their sizes, because the estimates read long routes low. Clock cells and clock gates are not touched. The measurement by class that chose these steps, the attempts and the figures are in ``runs/power_03_sizing.rst``.
+From version 1.3 the route stage recovers power and area after its setup repair, on the global routes (``flow/recover.tcl``). A cell whose own worst setup path at ss keeps the 0.2 ns margin steps down one drive strength, up to three steps, and it goes back if that path then falls under the margin. Each cell is judged by its own slack, so the channelizer outputs, whose slack the clock tree sets, hold back no other path. Outputs stay under 0.35 ns of estimated slew, and the drivers of memory pins, of ports and of nets spread over 250 um keep their sizes, because the estimates read long routes low and the slew stage mends the nets that come out over its guard. Clock cells and clock gates are not touched. The measurement by class that chose these steps, the attempts and the figures are in ``runs/power_03_sizing.rst``.
 
 Spare cells
 ~~~~~~~~~~~
