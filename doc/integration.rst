@@ -3,7 +3,7 @@ Integration notes
 
 The switchover aligner is handed to the modulator's top level as a hard block with its GDS, an abstract LEF, a netlist, Liberty timing views for the slow, typical and fast corners, extracted SPEF, the constraints of both modes and the hold report. The views are built by ``make handoff`` from the routed database and checked by ``make handoff-check``.
 
-Version 1.5 keeps the abstract of version 1.4 pin for pin, so a top level placed with version 1.4 takes it unchanged, and the hand-off constraints keep their budgets. Its Liberty views, netlist and SPEF are new, since the whole layout is. Software tells the versions apart by ``ID`` bits 7:0 (0x01 for versions 1.0 to 1.4, 0x02 for metal revision 1.4.1, 0x03 for version 1.5), and from version 1.5 ``STATUS`` bits 3 and 4 carry ``BEAM_FLAGS`` and ``HOLD_OFF`` (interface specification, Registers).
+Version 1.5 keeps the outline, the pin shapes and the obstructions of version 1.4's abstract, so a top level placed with version 1.4 keeps its placement and routes. The antenna figures of 190 pins follow the new routes, so the top level's antenna check must read version 1.5's abstract. The hand-off constraint check reads the channelizer outputs' setup at ss as +0.088 ns, against +0.110 ns on version 1.4's views. The Liberty views, netlist and SPEF are new, since the whole layout is. Software tells the versions apart by ``ID`` bits 7:0 (0x01 for versions 1.0 to 1.4, 0x02 for metal revision 1.4.1, 0x03 for version 1.5), and from version 1.5 ``STATUS`` bits 3 and 4 carry ``BEAM_FLAGS`` and ``HOLD_OFF`` (interface specification, Registers). Version 1.5 applies a segment that comes into the slew controller's registers after its strobe as soon as it is in, where earlier versions held it until the next strobe (interface specification, Epoch and segments). ``ID`` does not tell it from the first hand-off of version 1.5, built from commit 2dab236 without that repair, whose views must not be used.
 
 Placement at the top level
 --------------------------
@@ -13,7 +13,7 @@ The block is a rectangle. The ingress ports, ``clk_ing`` and ``rst_ing_n`` are o
 Power
 -----
 
-The supply pins ``VPWR`` and ``VGND`` are met5 straps that end at the west and east edges. The top-level grid must join them there. The block's static IR drop target of 3% (54 mV) is its own drop, measured from these pins with the workload's activity and each SRAM at 2.5 mW. The drop in the top-level grid up to the pins comes on top of it and must be budgeted by the top level.
+The supply pins ``VPWR`` and ``VGND`` are met5 straps that end at the west and east edges. The top-level grid must join them there. The block's static IR drop target of 3% (54 mV) is its own drop, measured from these pins with the workload's activity and each SRAM at 2.5 mW. Version 1.5 measures 0.28% on ``VPWR`` and 0.26% on ``VGND``, estimates that rest on the memories' figure. The drop in the top-level grid up to the pins comes on top of it within one limit, so the top level must budget its own drop against these figures, not against the 3% target.
 
 Clocks and resets
 -----------------
@@ -25,12 +25,12 @@ Test
 
 In shift mode (``scan_mode`` and ``scan_en`` high) ``scan_clk`` drives all three clock trees. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The SRAM macros are not in the chains and need their own test.
 
-From version 1.4 the netlist holds 60 islands of spare cells (``spare_NN_*``), each tied by its own ``conb_1`` with its outputs open. The 60 spare flops (``spare_NN_sdfxtp_1_0``) have their clock pins tied low, so a top level that times the block flat finds them unclocked; they are the only unclocked registers, and the block's own checks count them apart by name and tie net. They are in no scan chain.
+Version 1.5's netlist holds 72 islands of spare cells (``spare_NN_*``), each tied by its own ``conb_1`` with its outputs open. The 72 spare flops (``spare_NN_sdfxtp_1_0``) have their clock pins tied low, so a top level that times the block flat finds them unclocked; they are the only unclocked registers, and the block's own checks count them apart by name and tie net. They are in no scan chain.
 
 Hand-off views
 --------------
 
-The views of version 1.4 come from the layout built from commit 3256a98, whose clean-checkout sign-off, release run and hand-off checks are in ``runs/signoff_09.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
+The views of version 1.5 come from the layout built from commit ed73d4b, whose clean-checkout sign-off, release run and hand-off checks are in ``runs/signoff_12.rst``. ``make handoff`` writes the views into ``build/swa/handoff/`` once the final layout is built. The abstract, the timing models and the constraints are written by the router from the database of the routed layout after antenna repair, and the parasitics are that layout's extraction at each corner. The views are rebuilt when the content of the layout, the flow scripts or the constraints changes. The hold report is copied from ``build/swa/reports/`` and must be newer than the layout's database, so ``make hold-report`` must have run on that database first (``make signoff`` runs it ahead of the hand-off). The folder ``work/`` beside the views holds the logs, the input stamp, the constraints that the models are written from and the results of the checks, and is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The checks do not read the GDS, the hold report or the typical model, and they d
 Results
 ~~~~~~~
 
-The figures below are those of the views of version 1.1, from ``make signoff`` on a clean checkout of commit 6975631 and ``make handoff-check`` after its release run (``runs/signoff_06.rst``). The checks of the views of versions 1.3 and 1.4, with the constraints of each corner, are recorded in ``runs/signoff_08.rst`` and ``runs/signoff_09.rst``.
+The figures below are those of the views of version 1.1, from ``make signoff`` on a clean checkout of commit 6975631 and ``make handoff-check`` after its release run (``runs/signoff_06.rst``). The checks of the views of versions 1.3, 1.4 and 1.5, with the constraints of each corner, are recorded in ``runs/signoff_08.rst``, ``runs/signoff_09.rst`` and ``runs/signoff_12.rst``.
 
 The abstract check found the macro ``swa`` of 1969.000 um by 1863.100 um as the die, 199 signal pins for the 199 port bits of the netlist on their planned edges, and 68 ``VPWR`` and 68 ``VGND`` shapes on met5 at each of the west and east edges.
 

@@ -324,14 +324,14 @@ Signals route on met1 to met4. The grid has met1 rails on the rows, met4 straps 
 Clock trees
 ~~~~~~~~~~~
 
-``clk_smp`` enters at the middle of the east edge. Its clock mux stands beside the pin, and the tree builder buffers the trunk to the pipeline clock gate (``sdlclkp_4``) in the spine, below which a balanced tree reaches the pipeline's flops and the memories' read clocks. The free-clock registers hang from the trunk ahead of the gate. ``clk_ing``'s tree covers the ingress FIFO in the spine's west half and the ingress port registers at the west edge, and ``clk_ring``'s the north end of the spine. Two groups of ``clk_smp`` sinks get branches of their own after the main tree:
+``clk_smp`` enters at the middle of the east edge. Its clock mux stands beside the pin, and the tree builder buffers the trunk to the pipeline clock gate (``sdlclkp_4``) in the spine, below which a balanced tree reaches the pipeline's flops and the memories' read clocks. The free-clock registers hang from the trunk ahead of the gate. ``clk_ing``'s tree covers the ingress FIFO in the spine's west half and the ingress port registers at the west edge, and ``clk_ring``'s the north end of the spine. The tree builder's leaves take at most 24 registers. With 32 it drove about 30 from each leaf and built the sample tree of version 1.5's release layout a level deeper, nine levels, 0.27 ns later at ss on the same placement (``runs/version_15_refill.rst``). Two groups of ``clk_smp`` sinks get branches of their own after the main tree:
 
-* The write clocks of the beam memories lie on the die's outer faces, a millimetre and more from the spine, and the schedule memory's register port at the north end. All nine are on the free clock. In one tree these pins would set the latency, and every register would be padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to 0.1 ns before the registers' mean, so that the latest of the nine stays within the insertion limit. The writer's paths into them have nanoseconds of setup slack.
-* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which is aimed 0.21 ns ahead of the registers' mean at ss on the clock stage's estimate (0.24 ns up to version 1.2). The main tree gains more than this branch from routing, so at sign-off the lead is 0.39 ns. The output budget below needs the lead, and the port skew limit of 0.5 ns bounds it.
+* The write clocks of the beam memories lie on the die's outer faces, a millimetre and more from the spine, and the schedule memory's register port at the north end. All nine are on the free clock. In one tree these pins would set the latency, and every register would be padded to them. Their branch starts at the end of the trunk, and clock buffers ahead of its root bring its mean arrival at ss to 0.35 ns before the registers' mean, so that the latest of the nine stays within the insertion limit. On the release layout the branch takes no buffer and comes 0.31 ns before the mean on the clock stage's estimate, within the stage's tolerance of 0.06 ns. The writer's paths into them have nanoseconds of setup slack.
+* The 36 channelizer output registers stand at the east edge beside their pins and share one leaf. It is fed from the start of the trunk through a chain of clock buffers, which is aimed 0.11 ns ahead of the registers' mean at ss on the clock stage's estimate, and no later than 3.02 ns, because the output budget counts from the clock's source. The main tree gains more than this branch from routing, so at sign-off the lead is about 0.24 ns. The output budget needs the lead, the outputs' shift hold against the mean costs it (Hold), and the port skew limit of 0.5 ns bounds it.
 
 The clock stage builds both chains by adding one buffer at a time and measuring the arrival after each, then trims the strength of every buffer but the one on the trunk, from the root back. The branches load the trunk and make the main tree later, so the stage measures the registers' mean again with both branches in place and builds both chains anew for it, until the mean moves by less than 0.02 ns.
 
-.. list-table:: Clock trees on the sign-off's extraction of the release layout (``runs/signoff_06.rst``), midway between early and late arrival (ns)
+.. list-table:: Clock trees on the sign-off's extraction of the release layout (``runs/signoff_12.rst``, ``runs/reports/clock_report.txt``), midway between early and late arrival (ns)
    :header-rows: 1
 
    * - mode
@@ -341,51 +341,51 @@ The clock stage builds both chains by adding one buffer at a time and measuring 
      - tt: mean, latest, skew
      - ff: mean, latest, skew
    * - func
-     - ``clk_smp``, flops and memory clock pins
-     - 7,988
-     - 3.343, 3.489, 0.539
-     - 1.815, 1.927, 0.349
-     - 1.181, 1.243, 0.199
+     - ``clk_smp``, flops and memory clock pins, the output registers included
+     - 8,000
+     - 3.130, 3.208, 0.322
+     - 1.724, 1.779, 0.235
+     - 1.145, 1.186, 0.165
    * - func
      - ``clk_smp``, channelizer output registers
      - 36
-     - 2.952, 2.953, 0.004
-     - 1.580, 1.581, 0.003
-     - 1.046, 1.046, 0.002
+     - 2.889, 2.892, 0.006
+     - 1.547, 1.549, 0.005
+     - 1.023, 1.025, 0.004
    * - func
      - ``clk_ing``
      - 627
-     - 1.726, 1.735, 0.019
-     - 0.950, 0.960, 0.020
-     - 0.621, 0.629, 0.016
+     - 1.974, 2.331, 0.447
+     - 1.087, 1.297, 0.265
+     - 0.727, 0.862, 0.173
    * - func
      - ``clk_ring``
      - 211
-     - 1.514, 1.530, 0.023
-     - 0.831, 0.844, 0.019
-     - 0.535, 0.544, 0.014
+     - 1.840, 2.054, 0.279
+     - 1.015, 1.151, 0.176
+     - 0.674, 0.768, 0.124
    * - shift
      - sample tree
-     - 7,988
-     - 4.613, 4.759, 0.539
-     - 2.517, 2.628, 0.349
-     - 1.633, 1.695, 0.199
+     - 8,000
+     - 4.783, 4.861, 0.322
+     - 2.658, 2.714, 0.235
+     - 1.764, 1.804, 0.165
    * - shift
      - ingress tree
      - 627
-     - 4.639, 4.648, 0.019
-     - 2.593, 2.602, 0.020
-     - 1.684, 1.691, 0.016
+     - 4.468, 4.824, 0.447
+     - 2.505, 2.715, 0.265
+     - 1.666, 1.801, 0.173
    * - shift
      - ring tree
      - 211
-     - 4.880, 4.896, 0.023
-     - 2.720, 2.733, 0.019
-     - 1.762, 1.771, 0.014
+     - 4.656, 4.869, 0.279
+     - 2.611, 2.747, 0.176
+     - 1.732, 1.825, 0.124
 
-The limits are 3.5 ns of insertion for ``clk_smp`` (3.0 ns at the output registers, 3.05 ns from version 1.5, Budgets), 3.0 ns for the other trees and 0.6 ns of skew each. At ss the latest ``clk_smp`` sink is 11 ps inside its limit. The output registers lead the main tree's mean by 0.39 ns, and the sign-off's port skew is 0.401 ns against 0.5 ns. The tree stages' figures are estimates on the clock stage's own parasitics: there the output registers lead by about 0.21 ns, and routing adds about 0.15 ns to the main tree. Paths into the memories rest on their typical-only views, so the memories' own clock-to-data figures are estimates.
+The limits are 3.5 ns of insertion for ``clk_smp`` (3.05 ns at the output registers, Budgets), 3.0 ns for the other trees and 0.6 ns of skew each. At ss the latest ``clk_smp`` sink is 0.29 ns inside its limit and the output registers 0.16 ns inside their budget. The output registers lead the sample tree's mean by 0.24 ns, and the sign-off's port skew is 0.357 ns against 0.5 ns. The tree stages' figures are estimates on the clock stage's own parasitics: there the output registers lead by 0.117 ns, and routing adds about 0.07 ns to the main tree. Paths into the memories rest on their typical-only views, so the memories' own clock-to-data figures are estimates.
 
-In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, so that their mean arrivals in shift come within 0.27 ns of the sample tree's (table above), and sign-off checks hold in shift at every corner on the extracted trees. Since version 1.5 the clock stage delays the ingress and ring trees after the tree builder has run, to meet their gated registers, and then balances ``scan_clk``'s branches to their muxes again (``flow/scan_balance.tcl``): it takes out buffers that lie on those branches alone while that brings the two trees' mean arrivals in shift nearer the sample tree's, keeping the slew on the lengthened net within 0.35 ns at ss on the placement's estimate. On version 1.5 the ingress and ring trees arrive in shift 0.095 and 0.229 ns after the sample tree at ss (0.50 and 0.43 ns before the balance), and ``scan_clk``'s skew over all registers is 0.795 ns at ss (Hold).
+In shift, ``scan_clk`` drives all three trees through their muxes, from its pin on the south edge. The clock report gives each tree's insertion and skew in shift as well as ``scan_clk`` over all three. The insertion limits bound the functional clocks, whose port budgets at 75, 62.5 and 20 MHz depend on them. ``scan_clk`` has no insertion target, because no port is timed against it at speed and its 50 ns period leaves every shift path tens of nanoseconds of setup. What the three trees' different insertions can break in shift is hold between them. The tree builder sees ``scan_clk`` with both modes loaded and delays the roots of the shorter trees, and sign-off checks hold in shift at every corner on the extracted trees. Since version 1.5 the clock stage delays the ingress and ring trees after the tree builder has run, to meet their gated registers, and then balances ``scan_clk``'s branches to their muxes again (``flow/scan_balance.tcl``): it takes out buffers that lie on those branches alone while that brings the two trees' mean arrivals in shift nearer the sample tree's, keeping the slew on the lengthened net within 0.35 ns at ss on the placement's estimate. The balance does not hold the sample tree in place. On the release layout two buffers came out, the sample tree's mean in shift moved 0.28 ns later on the stage's estimate, and at sign-off the ingress and ring trees arrive in shift 0.315 and 0.127 ns before the sample tree at ss (table above). ``scan_clk``'s skew over all registers is 0.492 ns at ss (Hold).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -394,7 +394,7 @@ Apart from the pipeline gate, a register with a load enable is a scan flop that 
 
 From version 1.2, synthesis infers an ``sdlclkp_4`` for each enable of two bits or more, up to 32 bits a gate, and drops the multiplexers (``CLOCK_GATES=0`` leaves the gates out). Synchronizer and reset synchronizer stages, the groups that load in every cycle and the state loop, which the pipeline gate already clocks, get none. Synthesis ties the test enable low, and the scan swap joins it to ``scan_en``, so every gate is open in shift and the chains pass through the gated flops. The memories' clock pins are never gated.
 
-The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um and gives each part a copy of its gate, with a clock buffer between the copy and its flops for the clock pins' edge. From version 1.3 the buffer is the weakest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that keeps 0.10 ns of estimated slew at its flops' clock pins at tt, and the sample clock's copies are ``sdlclkp_1``, since each drives only its buffer. The ingress and ring copies keep ``sdlclkp_4``, because a slower gate there delays the whole tree (``runs/power_03_sizing.rst``). The copies are fed from branches of their own, aimed at the mean arrival of their tree's registers: the sample clock's branch starts at the end of the trunk, the ingress clock's at the tree's entry buffer in the spine, and the ring clock's beside its mux. Where a slower tree's gated registers still come late, the rest of that tree is delayed to meet them. With the gates, the main trees are built from ``clkbuf_8`` and ``clkbuf_16`` alone (``runs/power_02_gates.rst``).
+The gated groups spread up to a millimetre, so the clock tree stage cuts each group into parts of at most 32 flops within 150 um and gives each part a copy of its gate, with a clock buffer between the copy and its flops for the clock pins' edge. From version 1.3 the buffer is the weakest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that keeps 0.10 ns of estimated slew at its flops' clock pins at tt, and the sample clock's copies are ``sdlclkp_1``, since each drives only its buffer. The ingress and ring copies keep ``sdlclkp_4``, because a slower gate there delays the whole tree (``runs/power_03_sizing.rst``). The copies are fed from branches of their own, aimed at the mean arrival of their tree's registers: the sample clock's branch starts at the end of the trunk, and the ingress and ring clocks' beside their muxes. Where a tree's first buffer drives a single net on to its entry buffer, as the ingress tree's did in version 1.4, the branch starts beside that entry buffer instead. In version 1.5 the ingress tree's first buffer drives more than that net, so its branch starts at the mux, and the ingress tree's skew at ss is 0.447 ns (0.120 ns in version 1.4). Where a slower tree's gated registers still come late, the rest of that tree is delayed to meet them. The sample clock's gated registers may come up to 0.15 ns after the main tree's mean where their branch needs no stage, and on the release layout they come 0.084 ns before it on the clock stage's estimate. With the gates, the main trees are built from ``clkbuf_8`` and ``clkbuf_16`` alone (``runs/power_02_gates.rst``).
 
 What the sign-off's checks prove of the gates:
 
@@ -411,7 +411,7 @@ From version 1.3 the route stage recovers power and area after its setup repair,
 Spare cells
 ~~~~~~~~~~~
 
-From version 1.4 the base layers hold islands of spare cells, so that a fault found after the base masks are made can be fixed in metal and vias alone. Version 1.4 had 60 islands of the same 15 cells, 103.85 um2 each, 6,231 um2 in all, 1.15% of version 1.3's cell area of 540,148 um2 (the plan allows 0.8% to 1.5%). Version 1.5 has 85 islands of 14 cells, 95.09 um2 each, 8,083 um2 in all (below). The mix covers what a fix to a control or datapath bit needs: a register that can join a scan chain, a gate or two of decision logic, a select, a sum or compare bit, and inverters and buffers for polarity and drive. Among the types of each function it takes those that the final netlist of version 1.3 uses most.
+From version 1.4 the base layers hold islands of spare cells, so that a fault found after the base masks are made can be fixed in metal and vias alone. Version 1.4 had 60 islands of the same 15 cells, 103.85 um2 each, 6,231 um2 in all, 1.15% of version 1.3's cell area of 540,148 um2 (the plan allows 0.8% to 1.5%). Version 1.5 has 72 islands of 14 cells, 95.09 um2 each, 6,847 um2 in all (below). The mix covers what a fix to a control or datapath bit needs: a register that can join a scan chain, a gate or two of decision logic, a select, a sum or compare bit, and inverters and buffers for polarity and drive. Among the types of each function it takes those that the final netlist of version 1.3 uses most.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +491,9 @@ Version 1.5 keeps the mix and redraws where the islands stand. Metal revision 1.
 
 A spare's route was up to 26% longer than the Manhattan span of its pins in metal revision 1.4.1, so the plan holds 55 um (Manhattan) from a register to the farthest spare of an island, about 70 um of wire.
 
-Changes of function land in the control logic: the register unit (``u_regs``), the ring node's ``clk_smp`` side (the request and response registers, the crossing's reset stretch and the request synchronizer), the slew controller's flags (``strobe_q``, ``hit_q``, ``refill_late``) and the output unit's hold-off and slot registers (``holdoff_q``, ``slot_q``). These four reach groups (``spare_reach_groups`` in ``flow/settings.tcl``) hold 436 registers. The plan (``flow/spare_plan.py``) reads their places from the placed design after the clock trees and first gives every one of them an island whose farthest spare lies within 48 um, keeping 7 um of the 55 um in hand for spares that the spare stage moves off a register's or clock cell's site (they moved up to 26.9 um in the trials). Each output control gets two such islands, so that a change to both can have a register each. The islands are chosen greedily by the registers they reach, an island goes at the nearest place for any register that an island's laid-out cells leave beyond, and islands whose registers others reach as well are dropped. 63 islands serve the reach groups after the chains below, most of them in the register unit and the ring node at the north end of the spine.
+Changes of function land in the control logic: the register unit (``u_regs``), the ring node's ``clk_smp`` side (the request and response registers, the crossing's reset stretch and the request synchronizer), the slew controller's flags (``strobe_q``, ``hit_q``, ``refill_late``) and the output unit's hold-off and slot registers (``holdoff_q``, ``slot_q``). These four reach groups (``spare_reach_groups`` in ``flow/settings.tcl``) hold 436 registers. The plan (``flow/spare_plan.py``) reads their places from the placed design after the clock trees and first gives every one of them an island whose farthest spare lies within 48 um, keeping 7 um of the 55 um in hand for spares that the spare stage moves off a register's or clock cell's site (they moved up to 26.9 um in the trials). Each output control gets two such islands, so that a change to both can have a register each. The islands are chosen greedily by the registers they reach, an island goes at the nearest place for any register that an island's laid-out cells leave beyond, and islands whose registers others reach as well are dropped. 49 islands serve the reach groups on the release layout, most of them in the register unit and the ring node at the north end of the spine.
 
-The datapath (the state loop, the resampler, the CORDIC and the writer's beam arrays) seldom changes function. Its islands move to the reach groups, so the lattice over the rest of the regions is coarser than in version 1.4: diamonds of 280 um radius in a row along each channel and on a lattice in the spine, with every row point held within 295 um of an island's farthest spare. The lattice takes what the spare area leaves, within 1.5% of the cell area, once the reach groups have their islands. A datapath fix that taps a drive-1 register's net is then out of reach unless the register happens to lie near an island (15.7% of all registers lie within 55 um of one), and such a fix needs a ``buf_4`` or ``inv_2`` relay. The reach islands count toward the cover. The plan also holds the columns beside the memories to their own distance and adds islands where either fails. The total is 85 islands of 14 cells and 8,083 um2, 1.48% of the cell area.
+The datapath (the state loop, the resampler, the CORDIC and the writer's beam arrays) seldom changes function. Its islands move to the reach groups, so the lattice over the rest of the regions is coarser than in version 1.4: diamonds of 280 um radius in a row along each channel and on a lattice in the spine, with every row point held within 295 um of an island's farthest spare. The lattice takes what the spare area leaves, within 1.5% of the cell area, once the reach groups have their islands. A datapath fix that taps a drive-1 register's net is then out of reach unless the register happens to lie near an island (15.5% of all registers lie within 55 um of one), and such a fix needs a ``buf_4`` or ``inv_2`` relay. The reach islands count toward the cover. The plan also holds the columns beside the memories to their own distance and adds islands where either fails. On the release layout the total is 72 islands of 14 cells and 6,847 um2, 1.26% of the cell area, and the farthest logic cell lies 286.3 um from an island in the regions and 637.4 um in the columns.
 
 The columns beside the memories, 7.8 and 9.6 um wide, cannot hold the 9.66 um scan flop, so they get no island and their cells are held to 650 um instead (600 um in version 1.4, whose channel ends held more islands). They hold the memories' tie cells, write-clock buffers, repeaters of long nets and antenna loads, and no register.
 
@@ -520,7 +520,7 @@ The checks see the spares as follows.
 Hold
 ~~~~
 
-Hold is repaired after the clock trees with a margin of 0.15 ns in the functional mode and 0.05 ns in shift, with 0.05 ns on the global routes and with 0.03 ns on the routed layout, each time at every corner. Shift takes the smaller margin because a hold buffer between an output register and its port buffer costs the functional output budget. The hold report (``runs/reports/hold_report.txt``) gives, for each corner, the share of the standard-cell area that hold buffers take, by mode and by launching and capturing domain, with separate rows for paths into and out of the memories and for scan links across trees or macros. The scan chains stay within one tree, so no scan link (a path that ends at a scan input, SCD) crosses a tree, and the links that run past a memory have rows of their own. Because scan_clk drives all three trees in shift, the functional crossings between the trees are timed there as well. Every one of them ends at the functional data pin (D) of a scan flop, as listed below, and none ends at a clock gate's enable. With scan_en at 1 each scan flop captures its scan input, so these D pins are never captured in shift, and in the functional mode the crossing exceptions cut their hold checks. Their rows in shift therefore set no requirement, and a hold buffer that only these paths need serves no mode. Within the sample tree, the links out of the 36 channelizer output registers leave a branch that leads the main tree by the output lead, about 0.4 ns at ss. They are timed by sign-off's hold check in shift like every other path, and the report counts any hold buffer on them under ``clk_smp`` to ``clk_smp``.
+Hold is repaired after the clock trees with a margin of 0.15 ns in the functional mode and 0.05 ns in shift, with 0.05 ns on the global routes and with 0.03 ns on the routed layout, each time at every corner. Shift takes the smaller margin because a hold buffer between an output register and its port buffer costs the functional output budget. The hold report (``runs/reports/hold_report.txt``) gives, for each corner, the share of the standard-cell area that hold buffers take, by mode and by launching and capturing domain, with separate rows for paths into and out of the memories and for scan links across trees or macros. The scan chains stay within one tree, so no scan link (a path that ends at a scan input, SCD) crosses a tree, and the links that run past a memory have rows of their own. Because scan_clk drives all three trees in shift, the functional crossings between the trees are timed there as well. Every one of them ends at the functional data pin (D) of a scan flop, as listed below, and none ends at a clock gate's enable. With scan_en at 1 each scan flop captures its scan input, so these D pins are never captured in shift, and in the functional mode the crossing exceptions cut their hold checks. Their rows in shift therefore set no requirement, and a hold buffer that only these paths need serves no mode. Within the sample tree, the links out of the 36 channelizer output registers leave a branch that leads the main tree by the output lead, about 0.24 ns at ss. They are timed by sign-off's hold check in shift like every other path, and the report counts any hold buffer on them under ``clk_smp`` to ``clk_smp``.
 
 The hold report times an output's hold as the sign-off does, against the early clock arrival at the port's reference register. Against the mean arrival that the port budgets count from, the functional outputs in shift keep less margin. For ``chn_sample[12]``, the worst of them on version 1.1, the sign-off's parasitics give:
 
@@ -582,24 +582,34 @@ The hold report times an output's hold as the sign-off does, against the early c
      - 1.722, 1.903
      - +0.066
      - -0.024
-   * - 1.5, tt
+   * - 1.5 layout of 2dab236, tt
      - ``u_state_loop.state[5][72]``
      - 2.564, 2.835
      - +0.172
      - +0.037
-   * - 1.5, ff
+   * - 1.5 layout of 2dab236, ff
      - ``u_writer.gen_beam[5].port_data[15]``
      - 1.706, 1.885
      - +0.082
      - -0.008
+   * - 1.5, tt
+     - ``u_ring_node.request_address[8]``
+     - 2.513, 2.779
+     - +0.237
+     - +0.104
+   * - 1.5, ff
+     - ``u_slew_ctrl.gen_beam[4].rate[5]``
+     - 1.668, 1.844
+     - +0.122
+     - +0.034
 
 The slack against the mean is the reported slack less half the spread between the early and late arrival at the reference register. The figures come from a timer session on the layout's DEF with the shift constraints and the sign-off's SPEF read before and after them, as the hold report does. From version 1.4 ``make output-hold`` (``scripts/output_hold_mean.tcl``) times every channelizer output so at tt and ff after each sign-off, and the rows of versions 1.3 and 1.4 come from it; it stops on a SPEF older than the layout, since one of another layout would still read. In version 1.2 the figure against the mean is negative at tt and ff: the sign-off's hold check, against the early arrival, passes, but the output registers' lead over the mean arrival, which the port budgets assume, is spent in shift. This is a weakness of the shift margin at the channelizer ports, not a failed check; the sign-off's worst shift output hold on version 1.2 is ``chn_beam[2]`` at ff, +0.051 ns.
 
 In version 1.3 the output registers are aimed 0.21 ns ahead of the mean in place of 0.24 ns. The sign-off's worst shift output hold is then +0.137 ns at tt and +0.062 ns at ff (``chn_sample[19]``), and the hand-off constraint check, in the router's timer, which takes the late arrival at the reference register less the common path, reads +0.058 and +0.007 ns, where version 1.2's views read -0.006 ns at ff. Against the mean the outputs kept +0.005 and -0.026 ns on version 1.3, and keep +0.004 and -0.027 ns on version 1.4, whose trees are version 1.3's. Lifting the figure at ff by the 0.03 ns it lacks would need about twice that at ss from the output setup margin, since the clock and data delays at ff are about half those at ss, and would take output setup at ss to about +0.1 ns. The lead was therefore cut only as far as the router's reading needed.
 
-Version 1.5 was to lift the figure to at least 0 at tt and ff with setup at ss held. It lifts it to +0.037 ns at tt and -0.008 ns at ff, with output setup at ss at +0.043 ns, and no further on its sample tree. Output setup at ss follows the output registers' own arrival, since the functional output budget counts from the clock's source, while the shift hold counts from the mean arrival of the sample tree. Version 1.5's tree came out one level deeper than version 1.4's (nine levels), about 0.08 ns later at ss on the clock stage's estimate, so the output registers had to arrive earlier against the mean to keep their setup. With the lead at 0.11 ns the repair read output setup at ss at -0.09 ns. With 0.18 ns the first release layout kept +0.029 ns of setup at ss on the outputs and +0.012 ns at tt and -0.024 ns at ff against the mean (``runs/version_15.rst``), against +0.004 and -0.027 ns in version 1.4. Since each 0.01 ns of hold at ff costs about 0.03 ns of setup at ss, a figure of 0 at ff would have left output setup near -0.04 ns. The other synthesis draws and clustering settings gave trees as deep or deeper.
+Version 1.5 was to lift the figure to at least 0 at tt and ff with setup at ss held. On its release layout the outputs keep +0.104 ns at tt and +0.034 ns at ff against the mean, with output setup at ss at +0.163 ns (``runs/version_15_refill.rst``). Output setup at ss follows the output registers' own arrival, since the functional output budget counts from the clock's source, while the shift hold counts from the mean arrival of the scan clock's registers, so the two trade through the output registers' lead, about 0.03 ns of setup at ss for each 0.01 ns of hold at ff. The eight-level sample tree (Clock trees) arrives 0.19 ns earlier at ss than the nine-level tree of the layout of 2dab236, so the output registers can lead by less, 0.11 ns on the clock stage's estimate, and keep their setup. That layout, with a lead of 0.18 ns on its deeper tree, kept +0.043 ns of output setup and -0.008 ns of hold at ff (``runs/version_15.rst``).
 
-The mean that the tester's budgets count from is that of every ``scan_clk`` register, the ingress and ring trees' 838 among them. On the first release layout those two trees arrived in shift 0.50 and 0.43 ns after the sample tree at ss (0.20 and 0.16 ns at ff), because the tree builder had balanced ``scan_clk``'s branches to their muxes before the clock stage delayed the trees to meet their gated registers (Clock trees). That pulled the mean 0.017 ns later at ff than the sample tree's own, which the output registers lead. The clock stage now takes buffers off those two branches until the trees' mean arrivals in shift meet the sample tree's (``flow/scan_balance.tcl``): two buffers came out, and at sign-off the trees arrive 0.095 and 0.229 ns after the sample tree at ss (0.055 and 0.091 ns at ff), since the placement's estimate reads the ring branch short. On the release layout the outputs keep +0.037 ns at tt and -0.008 ns at ff against the mean, with output setup at ss at +0.043 ns. A perfect balance would gain about 0.006 ns more at ff. The rest needs the output lead, whose aim moves by about 0.015 ns at ss from layout to layout, more than the trade allows: trial layouts with the lead at 0.17 and 0.16 ns came out at -0.023 and -0.027 ns at ff with output setup at +0.027 and +0.026 ns, since their main trees and output branches came out otherwise. The miss stands in ``signoff/pending``.
+The mean that the tester's budgets count from is that of every ``scan_clk`` register, the ingress and ring trees' 838 among them. The clock stage balances ``scan_clk``'s branches to those trees' muxes after it has delayed the trees (Clock trees). On the layout of 2dab236 the two trees arrived in shift 0.095 and 0.229 ns after the sample tree at ss, and on the release layout they arrive 0.315 and 0.127 ns before it, which puts the mean 0.008 ns before the sample tree's own at ff and adds as much to the outputs' hold against it.
 
 The crossings that shift times end as follows (endpoints at ss).
 
@@ -661,7 +671,7 @@ RTL freeze
 
 The RTL is frozen at commit f88c965: the files in ``rtl/`` are those of that commit. A later change to them needs a reason from a report, a review or a failing test, stated in its commit message. Coverage of lines and branches (at least 90% each) runs in CI from the freeze on.
 
-The freeze was lifted twice for one change: the two status bits and the layout's revision in ``ID``. Metal revision 1.4.1 carried it as a patch on a copy of the RTL and did not fit the spare cells, so version 1.5 takes it into ``rtl/`` (Metal revision 1.4.1, Version 1.5).
+The freeze was lifted twice for one change: the two status bits and the layout's revision in ``ID``. Metal revision 1.4.1 carried it as a patch on a copy of the RTL and did not fit the spare cells, so version 1.5 takes it into ``rtl/`` (Metal revision 1.4.1, Version 1.5). It was lifted once more in version 1.5 for the slew controller's late refills and fetch order (interface specification, Epoch and segments), after the testbench's ``late_refill`` case failed.
 
 Metal revision 1.4.1
 --------------------
@@ -719,7 +729,7 @@ The hold-off register and the ``ID`` change fit the spares in reach. ``BEAM_FLAG
 Version 1.5
 -----------
 
-Version 1.5 is an all-layer revision. It takes the change of metal revision 1.4.1 into the RTL (``STATUS.BEAM_FLAGS``, ``STATUS.HOLD_OFF``, and ``ID`` 0x5357_4103 with the layout's revision 0x03), redraws the spare islands by the reach of weak outputs (Spare cells), and lowers the channelizer output registers' clock lead (Hold). Ports, the outline, the floorplan and every pin's place are those of version 1.4, and the hand-off abstract equals version 1.4's pin by pin (``scripts/lef_compare.py`` against ``tests/fixtures/swa_1.4.lef``). The whole flow runs again from synthesis.
+Version 1.5 is an all-layer revision. It takes the change of metal revision 1.4.1 into the RTL (``STATUS.BEAM_FLAGS``, ``STATUS.HOLD_OFF``, and ``ID`` 0x5357_4103 with the layout's revision 0x03), redraws the spare islands by the reach of weak outputs (Spare cells), and lowers the channelizer output registers' clock lead (Hold). It also repairs the slew controller: a segment that comes into its registers after the strobe that it was due at is compared with that strobe's count at once, and the fetch engine takes the waiting beams in turn (interface specification, Epoch and segments). Ports, the outline, the floorplan and every pin's place are those of version 1.4, and the hand-off abstract equals version 1.4's pin by pin (``scripts/lef_compare.py`` against ``tests/fixtures/swa_1.4.lef``). The whole flow runs again from synthesis.
 
 Five flow changes came with it, each where a layout of version 1.5 stopped or missed a goal (``runs/version_15.rst``):
 
@@ -728,13 +738,18 @@ Five flow changes came with it, each where a layout of version 1.5 stopped or mi
 * Power recovery lets a cell step down wherever its path keeps the setup margin, with outputs under 0.35 ns and nets up to 250 um (0.1 ns, 0.3 ns and 150 um before). The synthesis of version 1.5 drew 2,994 um2 more for units that did not change, and the first layout drew 120.005 mW and 549,670 um2 of cells, over both goals.
 * The spare plan gives the reach groups their islands first, joins each group's islands into chains, and coarsens the lattice (Spare cells). ``xnor2_1`` left the mix, since an ``xor2_1`` with an ``inv_2`` stands in for it.
 * The clock stage balances ``scan_clk``'s branches to the ingress and ring muxes in shift after it has delayed those trees (Clock trees), since on the first release layout they pulled the mean arrival that the outputs' shift hold counts from 0.017 ns later at ff (Hold).
+* The tree builder's leaves take at most 24 registers in place of 32. With the repaired slew controller's netlist it built a sample tree of nine levels, 0.27 ns later at ss on the clock stage's estimate than the eight-level tree that clusters of 24 give on the same placement, and that layout missed the 3.5 ns insertion limit and output setup at ss (``runs/version_15_refill.rst``).
+* The output registers lead the main tree's mean by 0.11 ns again and are aimed no later than 3.02 ns at ss on the clock stage's estimate, since their setup counts from the clock's source (Hold).
+* The slew stage mends the nets still over its guard again, in up to three rounds, because its own buffers and routes left two resampler nets over the guard on the nine-level layout.
 
-A dry run of the choice of spares (``make eco-dry-run``) takes metal revision 1.4.1's change list to version 1.5's final layout. The list's nets and cells of version 1.4 are taken by role to pins of registers that keep their names (``eco/status_bits/names_1.5.tsv``): the read logic of a response bit to that bit's register, the ``HOLD_OFF`` terms to the new register's data input, and the hold-off, scan enable and clock leaf to the pins that carry them. Each connection is held to the reach measured on the revision's first layout (55 um onto an existing net, 60 um from a drive-1 output, 250 and 450 um from drives 2 and 4, 40 um from a clock leaf). No layout is built from it. On the release layout it took 27 spares from 17 islands with every connection within reach, after twelve orders of the list and an annealing of 4,000 moves (``runs/reports/eco_dry_run.txt``). The ``BEAM_FLAGS`` taps, the OR's levels and the read of bit 3 took islands 24 to 45 over the register unit, the hold-off route an ``inv_2`` and two ``buf_4`` from the islands by the output controls and on the way north, and the ``HOLD_OFF`` register a flop within 40 um of ``u_regs.overflow[4]``'s clock leaf. The same list on a plan of reach islands alone, without the chains, left 3 connections beyond reach, the longest the OR's output at 116 um from a drive-1 gate.
+A dry run of the choice of spares (``make eco-dry-run``) takes metal revision 1.4.1's change list to version 1.5's final layout. The list's nets and cells of version 1.4 are taken by role to pins of registers that keep their names (``eco/status_bits/names_1.5.tsv``): the read logic of a response bit to that bit's register, the ``HOLD_OFF`` terms to the new register's data input, and the hold-off, scan enable and clock leaf to the pins that carry them. Each connection is held to the reach measured on the revision's first layout (55 um onto an existing net, 60 um from a drive-1 output, 250 and 450 um from drives 2 and 4, 40 um from a clock leaf). No layout is built from it. On the release layout it took 27 spares from 20 islands with every connection within reach, after 48 orders of the list and an annealing of 16,000 moves (``runs/reports/eco_dry_run.txt``). Twelve orders and 4,000 moves had left two connections of the OR 62 um from their driver. The ``BEAM_FLAGS`` taps, the OR's levels and the read of bit 3 took islands 24 to 49 over the register unit, the hold-off route an ``inv_2`` and two ``buf_4`` from islands 18, 19 and 26 by the output controls and on the way north, and the ``HOLD_OFF`` register the flop of island 37. The same list on a plan of reach islands alone, without the chains, left 3 connections beyond reach, the longest the OR's output at 116 um from a drive-1 gate.
 
 Release
 -------
 
-Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_11.rst``). It draws 119.56 mW at tt with 545,638 um2 of cells, the spares' 8,083 um2 included. The outputs' shift hold against the mean clock arrival, -0.008 ns at ff, stays open (Hold). The sha256 of its final DEF, the base of any later metal revision, is d899eb4998abf0d02e792360c1472159314b676a5d0b59a16d878bde57d7ad0f. A first release layout, without the balance of the scan clock's branches, had the checksum 19bfcc25349c92d36cb3628c3e015ade8e208bb50b6f7117ec1f51904738f1e6 and was signed off from a clean checkout as well; it is not the base of a revision.
+Version 1.5 is built by ``make signoff`` from this tree and is signed off: a clean checkout of commit ed73d4b gave SIGNOFF PASS, every project script passed, and the release run and the hand-off checks followed on that build (``runs/signoff_12.rst``). It draws 119.37 mW at tt with 542,639 um2 of cells, the spares' 6,847 um2 included. The sha256 of its final DEF, the base of any later metal revision, is dda381ea3b541c500b67ae3f18230ec8cb20341717852b52790a5c0f829d143a.
+
+The first hand-off of version 1.5 was built from commit 2dab236 and signed off (``runs/signoff_11.rst``), with the slew controller before its repair, so it holds a late segment until the next strobe. Its final DEF had the checksum d899eb4998abf0d02e792360c1472159314b676a5d0b59a16d878bde57d7ad0f. A layout before it, without the balance of the scan clock's branches, had the checksum 19bfcc25349c92d36cb3628c3e015ade8e208bb50b6f7117ec1f51904738f1e6. Both are superseded and neither is the base of a revision.
 
 Metal revision 1.4.1 is built from commit d6bcc72: version 1.4's layout, checked by checksum, with the change of the Metal revision 1.4.1 section. It is not signed off. The slew limit fails on the ``BEAM_FLAGS`` tree (1.424 ns at ss) and the clock-pin slew limit on the leaf of the new register (151.65 ps at tt), and both stand in ``signoff/pending`` (``runs/eco_02_status_bits.rst``, ``runs/signoff_10.rst``). Every other check passes, and it draws 119.85 mW at tt with 546,806 um2 of cells. Version 1.4 stays signed off.
 

@@ -58,3 +58,6 @@ version_15_run7,final,0.029,0.000,0.066,0,0,545479
 version_15_run8_lead017,final,0.027,0.000,0.067,0,0,
 version_15_run8_lead016,final,0.026,0.000,0.064,0,0,
 release_1.5_2dab236,final,0.043,0.000,0.082,0,0,545638
+version_15_refill_run1,eco,-0.052,-0.317,0.071,0,,
+version_15_refill_run2,final,0.163,0.000,0.100,0,0,542639
+release_1.5_ed73d4b,final,0.163,0.000,0.100,0,0,542639

@@ -1,6 +1,8 @@
 make signoff from a clean checkout at 2dab236, version 1.5
 ==========================================================
 
+This layout was superseded by that of the slew controller's repair, signed off from commit ed73d4b (``signoff_12.rst``).
+
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a fresh clone of commit 2dab236 with an empty build folder in 2,371 s (39.5 minutes). It built version 1.5 from the RTL to GDS, signed it off with ``signoff/swa.toml`` and ran every project script. The final DEF's sha256 is d899eb4998abf0d02e792360c1472159314b676a5d0b59a16d878bde57d7ad0f, the same as that of the trial layout on which the scan branch balance was judged (``version_15.rst``, run 8). The record option wrote the 19 figures of ``runs/signoff.csv``. The rows of metal revision 1.4.1 are no longer in that file, since the head no longer builds it; its figures stay in ``signoff_10.rst``. The project's reports under ``runs/reports/`` and both pictures come from this run.
 
 .. code-block:: text

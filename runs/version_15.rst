@@ -1,7 +1,7 @@
 Version 1.5: status bits in the RTL, spares by reach, output lead
 =================================================================
 
-Version 1.5 takes metal revision 1.4.1's change into the RTL (``STATUS.BEAM_FLAGS``, ``STATUS.HOLD_OFF``, ``ID`` 0x5357_4103), redraws the spare islands by the reach of weak outputs and lowers the channelizer output registers' clock lead. The whole flow ran again from synthesis on version 1.4's floorplan. Eight flow runs decided something. Run 7 was signed off from a clean checkout and released first; run 8 adds the clock stage's balance of the scan clock's branches in shift and is the release layout.
+Version 1.5 takes metal revision 1.4.1's change into the RTL (``STATUS.BEAM_FLAGS``, ``STATUS.HOLD_OFF``, ``ID`` 0x5357_4103), redraws the spare islands by the reach of weak outputs and lowers the channelizer output registers' clock lead. The whole flow ran again from synthesis on version 1.4's floorplan. Eight flow runs decided something. Run 7 was signed off from a clean checkout and released first; run 8 adds the clock stage's balance of the scan clock's branches in shift and was the release layout until the slew controller's repair, whose layout replaces it (``version_15_refill.rst``).
 
 RTL and testbench
 -----------------

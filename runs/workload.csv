@@ -71,8 +71,8 @@ final,activity,checks,76239
 final,activity,errors,0
 power,,annotated_pct,100
 power,,annotated_floor_pct,95
-power,,pins,184407
-power,,power_mw,119.56
+power,,pins,183621
+power,,power_mw,119.37
 power,,power_run,test=workload
 power,,power_mode,func
 power,,power_corner,tt_025C_1v80
