@@ -76,3 +76,8 @@ Release run
    SIGNOFF PASS swa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Version 1.5 is released as signed off with ``signoff/pending`` empty.
+
+Landing checks
+--------------
+
+``.ci/run`` on a fresh clone of commit ca894cf, with an empty ``HOME``, passed 14 of 14 steps in 392 s, the sign-off's function checks (lock, design, bench, coverage and mutants) among them.
