@@ -5,7 +5,7 @@ make signoff from a clean checkout at ed73d4b, version 1.5
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits stand beside the clone, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14     PASS  slack        36 of 36     PASS  power        5 of 5
